@@ -4,7 +4,7 @@ Mistigris-NBR interface
 This is what the bridge core shows at its pins and in its registers. A host
 model, a flash PHY model and an AXI4-Lite master built from this page should
 be able to check the block without reading the RTL. The internal pipeline is in
-the plan (:doc:`plan`).
+the Mistigris-NBR plan.
 
 All ports are synchronous to the clock named in their table. Every bus is
 little-endian in bit numbering (bit 0 is the least significant). Sizes are
