@@ -153,7 +153,15 @@ once for each error, unless one has been sent and no flit has been accepted
 since. Without progress, the NAK is sent again every 1024 clk_htx cycles.
 
 The bridge acknowledges a flit when it has accepted it in sequence. An
-accepted flit is never lost, except through a link reset.
+accepted flit is never lost, except through a link reset or when the host has
+broken its credits (see `Credits`_). A flit that arrives in sequence while the
+crossing to clk_core has no free entry is dropped without an ack or a NAK, and
+the host's replay timer sends it again. This does not happen while the host
+keeps to its credits, because the core side drains the crossing faster than the
+link fills it.
+
+The host must run a replay timer of its own, because a lost host flit that no
+later flit reveals is recovered only by that timer.
 
 Transmitting
 ~~~~~~~~~~~~
@@ -199,7 +207,8 @@ count). The host may send a new flit to port p only while
   difference. A write that lowers it holds back that many later increments.
 * The receive buffer holds 128 flits. The sum of the eight limits is at most
   128 (see CREDIT_LIMIT), so a host that keeps to its credits never finds the
-  buffer full.
+  buffer full. A flit that finds no free place, from a host that broke its
+  credits, is dropped after it was acknowledged, and no counter records it.
 
 Port engines take flits from the receive buffer in arrival order per port. A
 COMMAND leaves the buffer when its port has a free queue entry and, for a
@@ -373,7 +382,8 @@ Offset   Name               Type  Reset             Contents
 =======  =================  ====  ================  ============================================
 
 The counters wrap at 16 bits, are cleared by a link reset, and reach the
-register within 8 clk_ctl cycles of the event.
+register within 8 clk_ctl cycles of the event. A read taken while a link reset
+clears them may return any value.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -401,9 +411,9 @@ until the reset ends and the value has been loaded.
 Resets
 ------
 
-Each reset pin is synchronized into every clock domain that shares a crossing
-with its own, with asynchronous assertion and synchronous release, and each
-domain holds its reset at least eight of its own cycles after the release.
+Each reset pin is synchronized into every clock domain of its group, with
+asynchronous assertion and synchronous release followed by two plain flops, and
+each domain holds its reset at least eight of its own cycles after the release.
 The bridge has two reset groups.
 
 **Link group** (rst_core_n, rst_hrx_n, rst_htx_n, rst_nand_n). A pulse on any
@@ -417,7 +427,7 @@ engines on both clocks. The outcome:
   command in the port engines is aborted. The host learns this from the INIT
   flit, which tells it that every command without a STATUS is aborted.
 * An operation running on a die port stops at once. The port drives idle
-  (type 00, data 0, dpN_read 0) within four clk_nand cycles of the reset
+  (type 00, data 0, dpN_read 0) within six clk_nand cycles of the reset
   pin's assertion.
   The flash may be left mid-operation; the host must reset or re-issue it.
 * Before a port accepts a command after the reset, its TIMING value is loaded

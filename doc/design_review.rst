@@ -1,0 +1,224 @@
+Mistigris-NBR design review
+===========================
+
+Before design work, the plan was reviewed by reviewers who had only the
+requirements and the plan and who worked concrete cases through it. Rows R1
+to R13 are the findings on the first plan, and rows S1 to S6 those on its
+revision.
+
+These budgets were recomputed and held: the outline and utilization
+(544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
+SRAM paths at 1.4 GHz, the three port budgets, the clock insertion estimate,
+the throughput table and the cell count against the sign-off machine.
+
+Every test named below is planned, since no bench run or layout exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan acknowledged flits on clk_hrx but also said that no flit is
+       acknowledged before the core has taken it. Keeping that rule puts the
+       core pipeline in the ACK path, 16 to 18 ns against the 16 ns bound, and
+       protects nothing, because a core reset clears the receive buffer too.
+     - serious
+     - A flit is acknowledged once it is accepted in sequence and written into
+       the hrx-to-core FIFO. A link reset drops what the FIFO and the buffer
+       hold, and INIT tells the host that its open commands are aborted. The
+       ACK path is 12 ns by estimate, alignment stage included.
+     - ack run, ack_turnaround_ns over random clock phases (planned).
+       resets_link run (planned).
+   * - R2
+     - Commands had no credit. Port 5's dies are programming and the host
+       queues reads: the port's 12 entries fill, then its share of the
+       buffer, and its next command blocks the single in-order FIFO, so every
+       port stops until a die finishes.
+     - serious
+     - Credits per port in receive-buffer flits, set by the credit limits,
+       which together fit the buffer. The buffer keeps one list per port and
+       releases a flit only when its port has a free queue entry or chunk, so
+       a full port holds only its own share.
+     - credits run, one port held busy by long program times while the others
+       stream (planned). Murphi port model (planned).
+   * - R3
+     - Gray counts could move several steps at once. A FIFO pointer advanced
+       by four words when a flit committed (Gray 0000 to 0110, which can be
+       sampled as 0100, that is 7), and credits were released four at once
+       after reset.
+     - serious
+     - FIFOs hold one flit an entry. Every change of a credit count passes a
+       pending adjustment stepped once per clk_core cycle. The RTL asserts one
+       step per source cycle at every Gray-coded source.
+     - Those assertions, in every bench run. credits run, a limit raised by a
+       register write in mid-traffic (planned).
+   * - R4
+     - TIMING crossed to clk_nand with a load toggle and no acknowledgment.
+       Two writes 1.43 ns apart tear the value or lose one load.
+     - minor
+     - An acknowledgment toggle comes back, and the next update of that port
+       waits for it, holding the AXI write response.
+     - timing run, back-to-back TIMING writes to one port checked at the PHY
+       (planned).
+   * - R5
+     - Each reset reached only its own domain. With the hrx-to-core FIFO at
+       write pointer 13 and read pointer 11, a core reset pulse clears the read
+       pointer, and the core reads 13 stale entries after release.
+     - serious
+     - Every link reset pin is synchronized into all four link domains, which
+       reset together (see S6).
+     - resets_link and resets_nand runs, each pin pulsed for one cycle in
+       mid-traffic with a transfer in the first cycle after release
+       (planned).
+   * - R6
+     - Credits were sent as counts of freed chunks. After a core reset frees
+       all four of port 3's chunks, nothing is freed again, so port 3 never
+       gets program data.
+     - serious
+     - Credits are cumulative counts of receive-buffer flits. At every link
+       initialization C[p] restarts from 0 and rises to the limit, INIT
+       carries it, and the host takes it as its new start.
+     - resets_link run followed by program data to every port (planned).
+       Murphi link model with the link reset (planned).
+   * - R7
+     - A clk_nand reset cleared the held TIMING values and no load followed,
+       so the next command ran on reset timing.
+     - serious
+     - A port loads its TIMING value again before it accepts a command after
+       any link reset.
+     - resets_nand run with non-default TIMING, t_adl and t_wb checked at the
+       PHY (planned).
+   * - R8
+     - Scan ports cut by a false path in func count as asynchronous inputs
+       with no bound, so the sign-off constrained and exceptions checks fail.
+     - serious
+     - scan_en is held at 0 by case analysis in func. scan_in and scan_out are
+       bounded by set_max_delay -ignore_clock_latency and cut for hold, each
+       with its reason. The flow's own SDC leaves scan_en free.
+     - Sign-off early check in CI in both modes (planned). Sign-off sdc,
+       constrained and exceptions checks in both modes (planned).
+   * - R9
+     - Setup uncertainty of 21.4 and 42.8 ps is below 3% of 714 and 1428 ps.
+     - minor
+     - 21.5 and 42.9 ps in the limits, 22 and 43 ps in the SDC.
+     - Sign-off sdc check (planned).
+   * - R10
+     - SRAM orientation was given two ways (MY and R0, then an MX flip), and
+       the floorplan check can hold only one.
+     - minor
+     - The west SRAM of a pair is R180 and the east one MX, so the pin edges
+       face the channel with control and clock pins at the south end.
+     - CI floorplan check of macro orientation (planned).
+   * - R11
+     - A clk_core trunk balanced at SS from its west pin leaves the near
+       sinks 25 ps early at FF, and a 40 ps SRAM clock advance on top gives 70
+       to 78 ps of spread against 60 ps.
+     - serious
+     - The trunk runs to the middle of the strip and branches as a balanced
+       binary tree. The SRAM advance is at most 20 ps, and the rest of the
+       SRAM hold takes about two buffers an input (near 3% of cell area).
+       Skew is measured at SS, TT and FF over all sinks.
+     - Clock-tree script at three corners, hold-fix account (planned).
+   * - R12
+     - Channels between paired SRAMs are about 16 um, about 12 um of rows
+       after the default halo. The stock tap insertion leaves rows under 14 um
+       beside a macro without taps, so every channel cell fails the 30 um tap
+       rule.
+     - serious
+     - Channel rows at least 14 um wide after the halo, or taps placed by
+       script.
+     - Sign-off early check (tap rule) in CI, CI floorplan check (planned).
+   * - R13
+     - Default vias between M6 and M7 straps put cuts 34 nm apart against the
+       deck's 45 nm, which shows only at sign-off.
+     - minor
+     - The cut pitch is set on that connection, macro grids included.
+     - Sign-off drc check (planned).
+   * - S1
+     - A link-side or core reset left port operations running on lost or
+       duplicated program data. Flits acknowledged but still in the
+       hrx-to-core FIFO vanish on a rst_hrx_n pulse, the host goes on with
+       restarted sequence numbers, and the unreset port stores the next flit
+       in place of the lost one. A flit whose ACK was lost is resent under a
+       new number and stored twice. After rst_core_n alone the clk_nand
+       sequencer waits forever or takes the next program's words.
+     - serious
+     - rst_core_n, rst_hrx_n, rst_htx_n and rst_nand_n form one link group. A
+       pulse on any of them resets every link domain, aborts every port
+       operation on both clocks, and drops every buffered flit and partial
+       chunk. The link initializes again, INIT tells the host that every
+       command without a STATUS is aborted, and the host sends no sequenced
+       flit until the link is up.
+     - resets_link and resets_nand runs (planned). Murphi link model with the
+       link reset (planned).
+   * - S2
+     - Link initialization granted the full credit while the receive buffer
+       still held flits. Port 3 stalls with 16 flits, rst_hrx_n pulses, INIT
+       sends the absolute limit 16 and the host sends 16 more: 32 flits in a
+       share of 16, and the old flits return their credits as well.
+     - serious
+     - The receive buffer is in the link group, so every link reset empties
+       it and clears its pending credit steps. C[p] restarts from 0, and the
+       absolute counts that INIT carries match an empty buffer.
+     - resets_link run with one port's share full at the reset (planned).
+       credits run (planned).
+   * - S3
+     - A clk_nand reset returned credits twice and left late program data
+       with no owner. Credits of flits that had already left the buffer came
+       back again, the remaining DATA flits took a chunk that no command
+       drained, and four aborts used up the program bank.
+     - serious
+     - A clk_nand reset is a link reset, so no partial abort returns credits
+       or chunks. Counts and chunks restart from reset. DATA flits that arrive
+       while the link is down are dropped, and a DATA flit with no PROGRAM
+       waiting is dropped and counted in DATA_ERRORS without taking a chunk.
+     - resets_nand run (planned). Murphi port model (planned).
+   * - S4
+     - Commands and program data in one ordered list per port could
+       deadlock. With 12 entries and a credit limit of 16, the host sends 13
+       PROGRAM commands and then the first one's data, and command 13 blocks
+       the data. Sending the data first deadlocks as well.
+     - serious
+     - The host sends each PROGRAM's 32 DATA flits before its next COMMAND to
+       that port. A PROGRAM leaves the buffer only with a chunk, and its data
+       then leaves as it arrives, so the oldest program always drains. A
+       COMMAND that arrives while a PROGRAM waits for data completes it with
+       PROTOCOL and frees its chunk, and a stray DATA flit is dropped and
+       counted in DATA_ERRORS, so a host that breaks the rule sees errors and
+       never a stall.
+     - protocol run (planned). Murphi port model, also with a host that
+       breaks the rule (planned).
+   * - S5
+     - A lost ACK or credit flit on an idle link was never recovered.
+       Sequenced payload-less flits need ACKs of their own forever, and
+       unsequenced ones leave a NAK with nothing to replay and no timer to
+       resend the credits.
+     - serious
+     - CONTROL and INIT flits are unsequenced, and every header carries the
+       cumulative ack and credit counts, so any later good flit repairs a lost
+       one. The bridge sends CONTROL when the ack or a count changes and after
+       512 idle clk_htx cycles, repeats a NAK every 1024 cycles without
+       progress, and replays every held flit when its 2048-cycle timer runs
+       out. A host flit whose loss no later flit reveals is recovered by the
+       host's own replay timer.
+     - link_errors run, lost CONTROL flits and ACKs recovered (planned).
+       Murphi link model over lossy channels (planned).
+   * - S6
+     - Resets from other domains asserted asynchronously into running
+       synchronous logic. A reset copy that asserts at an arbitrary time
+       reaches many D inputs at once, with metastability and partial updates.
+     - serious
+     - Each domain catches its pins asynchronously in its reset synchronizer
+       only, and passes the reset through two plain flops before any logic
+       uses it. Every domain of the link group is reset together and holds its
+       reset for at least eight of its own cycles after release, so both sides
+       of each crossing are in reset together before either leaves it, and
+       pointers and toggles restart from zero on both sides.
+     - resets_link, resets_nand and resets_ctl runs, one-cycle pulses in
+       mid-traffic with an access in the first cycle after release (planned).
+       Sign-off crossings check (planned).

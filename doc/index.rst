@@ -1,0 +1,11 @@
+Mistigris-NBR documents
+=======================
+
+* Mistigris-NBR plan (plan.rst): the specification, with its pipelines,
+  crossings, resets, floorplan and clocking, and the sizes and margins derived.
+* Mistigris-NBR interface (interface.rst): pins, flit format, link protocol,
+  credits, die-port operations, registers and resets, as seen from outside.
+* Mistigris-NBR integration notes (integration.rst): what the chip provides and
+  what it receives.
+* Mistigris-NBR design review (design_review.rst): the faults found in the plan
+  and where each is covered.
