@@ -1,0 +1,86 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vts {R L SL}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vts {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# The stock set, and flops without a scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+set flow_sdc constraints/nbr_flow.sdc
+
+# SYNTHESIS
+set top nbr
+set synth_effort medium
+
+# FLOORPLAN
+set sram_master fakeram_256x128
+set target_utilization 0.62
+set core_aspect 4.0                 ;# width over height
+set core_margin 2.16                ;# die edge to core, um
+set west_slots 3                    ;# link SRAM pairs west of the port slots
+set port_slots 8
+set sram_north_gap 12.0             ;# SRAM top edge below the core's north edge, um
+set sram_pair_gap 0.54              ;# between the backs of neighbouring pairs, um
+set macro_halo 1.0                  ;# rows kept off every macro edge, um
+set register_margin 10.0            ;# west edge kept free of link SRAMs for the registers, um
+set register_block u_regs
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_reach 30.0                  ;# kit rule: every cell within this of a tap
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 4.32}      ;# width spacing pitch
+set m6_strap {0.288 0.096 5.4}
+set m7_strap {0.544 0.128 10.8}
+# V6 cuts are 32 nm: a 78 nm pitch keeps 46 nm between them.
+set v6_cut_pitch {0.078 0.078}
+
+# PLACEMENT
+set place_density 0.70
+set scan_chains 16
+# Chains pass between clocks only where the functional constraints already
+# time or bound the pair, so a lockup path never meets an unrelated edge.
+# clk_core is split at the west edge of the port slots.
+set scan_order {clk_ctl {clk_core west} clk_hrx clk_htx {clk_core east} clk_nand}
+set scan_column 20.0                ;# width of the serpentine columns, um
+set lockup_master DLLx1_ASAP7_75t_R
+set setup_margin 0.0
+
+# CLOCK TREE
+set corners {ss tt ff}
+set clock_max_sink_slew 80          ;# ps at SS; sign-off holds clock pins to 60 ps at TT
+set clock_max_skew 40               ;# ps, leaving room for the SRAM advance
+set insertion_target 300            ;# ps at SS, every tree
+set insertion_tolerance 10          ;# ps
+set pad_buffer BUFx4_ASAP7_75t_R
+set sram_clock_pin clk
+set trunk_levels 2                  ;# clock nets from each pin that take the trunk rule
+set small_tree 10                   ;# registers; a smaller clock gets one buffer by hand
+set hold_margin 10                  ;# ps, every corner
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
