@@ -8,7 +8,7 @@ the Mistigris-NBR plan.
 
 All ports are synchronous to the clock named in their table. Every bus is
 little-endian in bit numbering (bit 0 is the least significant). Sizes are
-given for ``QUEUE_ENTRIES`` = 12, the value in ``nbr_pkg``.
+given for ``QUEUE_ENTRIES`` = 4, the value in ``nbr_pkg``.
 
 Clocks and resets
 -----------------

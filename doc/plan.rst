@@ -707,7 +707,27 @@ parameter adds about 440 flops and their selection logic. The sign-off
 machine takes about 110,000 synthesized cells in one level, and if trial
 synthesis gives more, the parameter may go below its range.
 
-Cells at first synthesis: not yet measured.
+Trial synthesis of the whole RTL at the slow corner (sizing runs, recorded in
+the runs table as ``sizing-1``) gave these counts. Logic cells leave out
+buffers and tie cells.
+
+=============  ===========  ============  ==========  ===========================
+Entries        Cells        Logic cells   Registers   Clock estimate (714 ps)
+=============  ===========  ============  ==========  ===========================
+4              87,183       87,082        30,598      met, 1 ps to spare
+8              91,863       91,736        32,662      met, 11 ps to spare
+12             96,076       95,941        34,726      met, 9 ps to spare
+16             101,979      101,854       36,742      met, 0 ps to spare
+=============  ===========  ============  ==========  ===========================
+
+One entry costs about 1,150 cells over the eight ports. We set
+``QUEUE_ENTRIES`` to 4, the value nearest the planned 85,000 cells. Even
+there the block is 2.6% over the plan, because the port engines' crossings
+and staging registers hold more flops than the plan assumed (about 30,600
+registers in all). The planned size is corrected to about 87,000 cells, and
+nothing is padded or cut to meet it. Four entries still cover the four
+program chunks of a port, so the queue never limits a port whose host keeps
+each PROGRAM's data behind its command.
 
 Model checking
 --------------

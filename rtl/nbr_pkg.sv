@@ -2,7 +2,7 @@
 package nbr_pkg;
 
   // SIZES
-  parameter int QUEUE_ENTRIES = 12;
+  parameter int QUEUE_ENTRIES = 4;
   localparam int PORTS = 8;
 
   // FLIT HEADER
