@@ -49,8 +49,8 @@ proc report_corner_timing {stage} {
   set lines {}
   foreach corner $::corners {
     lappend lines [format "%-3s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps" $corner \
-      [sta::time_sta_ui [worst_slack -max -scene $corner]] [sta::time_sta_ui [total_negative_slack -max -scene $corner]] \
-      [sta::time_sta_ui [worst_slack -min -scene $corner]] [sta::time_sta_ui [total_negative_slack -min -scene $corner]]]
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
   }
   report_to $stage-corners.txt {*}$lines
   puts [join $lines \n]
@@ -67,8 +67,8 @@ proc report_clock_figures {stage} {
     foreach pin [all_registers -clock $clock -clock_pins] {
       set time [get_property $pin arrival_max_rise]
       if {$time eq "" || $time > 1e6} continue
-      lappend late [sta::time_sta_ui $time]
-      lappend early [sta::time_sta_ui [get_property $pin arrival_min_rise]]
+      lappend late $time
+      lappend early [get_property $pin arrival_min_rise]
     }
     if {![llength $late]} {
       lappend lines [format "%-10s no register reached" $name]

@@ -126,7 +126,7 @@ proc mean_latency {clock} {
   set late {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set time [get_property $pin arrival_max_rise]
-    if {$time ne "" && $time < 1e6} { lappend late [sta::time_sta_ui $time] }
+    if {$time ne "" && $time < 1e6} { lappend late $time }
   }
   expr {[llength $late] ? [tcl::mathop::+ {*}$late] / [llength $late] : 0.0}
 }
