@@ -59,7 +59,7 @@ Word       Bits          Field
 =========  ============  =======================================================
 w0         [127:112]     start marker, 16'h5AC3
 w0         [111:108]     type (table below)
-w0         [107:98]      seq: sequence number of a sequenced flit, else 0
+w0         [107:98]      seq: sequence number of a sequenced flit; session number of an INIT; else 0
 w0         [97:95]       port: die port 0 to 7 of a COMMAND, DATA or STATUS flit
 w0         [94]          nak: the sender asks for a replay from ack + 1
 w0         [93:84]       ack: seq of the last flit received in order
@@ -112,16 +112,27 @@ The link is down after every link reset (see `Resets`_).
 
 1. While the link is down, the bridge sends an INIT flit as soon as its
    transmitter is out of reset, and another one every 64 clk_htx cycles. INIT
-   carries ack = 10'h3FF, seq = 0 and the current credit counts.
-2. The host answers every INIT that it receives with an INIT of its own. On
+   carries ack = 10'h3FF, the current credit counts, and in its seq field the
+   session number (below).
+2. The host answers every INIT that it receives with an INIT of its own,
+   which carries the same session number in its seq field. On
    each INIT that it receives, the host resets its link state: its next seq
    and expected seq become 0, it takes the credit counts of the INIT as its
    starting counts, and it treats every command that it had sent before as
    aborted, unless its STATUS arrived before the INIT.
-3. On the first good INIT from the host, the bridge's link is up. The bridge
-   stops sending INIT and sends a CONTROL flit at once.
+3. On the first good INIT from the host whose seq field equals the bridge's
+   session number, the bridge's link is up. The bridge stops sending INIT and
+   sends a CONTROL flit at once. A host INIT with another number is dropped
+   and counted in PROTOCOL_ERRORS.
 4. The host sends no sequenced flit until it has received a flit other than
    INIT after its own INIT. That proves that the bridge is up.
+
+The session number is a 10-bit count of link resets, kept in the register
+group and cleared by rst_ctl_n. It rises by one when each link reset ends, so
+an answer to an INIT sent before a link reset cannot bring up the link after
+it. Without the number, a host answer still on the wire when the bridge is
+reset would bring up the new link while the host counts sequence numbers from
+the old one.
 
 An INIT that the bridge receives while the link is up is dropped and counted
 in PROTOCOL_ERRORS. COMMAND and DATA flits received while the link is down are
@@ -148,8 +159,8 @@ STATUS or an invalid type             dropped, counted in PROTOCOL_ERRORS
 means within the 511 numbers above it. A flit with a bad CRC is dropped,
 counted in CRC_ERRORS and answered by a NAK. Its fields are not used.
 
-The bridge sends a NAK (a flit with nak = 1 and ack = the last seq accepted)
-once for each error, unless one has been sent and no flit has been accepted
+The bridge sends a NAK (a CONTROL flit with nak = 1 and ack = the last seq
+accepted; no other flit carries nak = 1) once for each error, unless one has been sent and no flit has been accepted
 since. Without progress, the NAK is sent again every 1024 clk_htx cycles.
 
 The bridge acknowledges a flit when it has accepted it in sequence. An
@@ -198,17 +209,30 @@ has sent for the first time since the link initialization (replays do not
 count). The host may send a new flit to port p only while
 (C[p] - S[p]) mod 256 is greater than 0.
 
-* At link initialization, C[p] starts at 0 and rises to the credit limit of
-  port p, one step per clk_core cycle, so the INIT flits may carry partial
+The bridge keeps, for each port, the credit in use: U[p] = C[p] minus the
+flits of port p that have left the receive buffer since the link
+initialization. U[p] counts the flits that the host may still send plus those
+it has sent that are still in the buffer or on their way to it.
+
+* At link initialization C[p] and U[p] start at 0.
+* In each clk_core cycle, at most one port's C[p] rises by one, chosen round
+  robin among the ports whose U[p] is below their credit limit, and only while
+  the sum of U[p] over all ports is below 128. So C[p] climbs to the limit one
+  step per cycle after initialization, and the INIT flits may carry partial
   counts. The host takes later counts as they come.
-* C[p] rises by one each time a flit of port p leaves the receive buffer for
-  its port engine.
-* A write to CREDIT_LIMIT that raises a port's limit raises C[p] by the
-  difference. A write that lowers it holds back that many later increments.
-* The receive buffer holds 128 flits. The sum of the eight limits is at most
-  128 (see CREDIT_LIMIT), so a host that keeps to its credits never finds the
-  buffer full. A flit that finds no free place, from a host that broke its
+* A flit of port p that leaves the receive buffer for its port engine lowers
+  U[p] by one, so C[p] rises again.
+* A write to CREDIT_LIMIT takes effect through the same rule. A raised limit
+  lets C[p] rise further. A lowered limit stops C[p] until enough of the port's
+  flits have left the buffer. Credits already sent are never taken back.
+* The receive buffer holds 128 flits and the sum of U[p] never exceeds 128,
+  so a host that keeps to its credits never finds the buffer full, even while
+  limits change. A flit that finds no free place, from a host that broke its
   credits, is dropped after it was acknowledged, and no counter records it.
+
+The sum rule matters only while limits change. Without it, lowering one
+port's limit while it still holds credit and raising another's would let the
+host fill more than 128 places.
 
 Port engines take flits from the receive buffer in arrival order per port. A
 COMMAND leaves the buffer when its port has a free queue entry and, for a
@@ -250,7 +274,10 @@ them. A READ returns 32 DATA flits with its tag and indices 0 to 31, then its
 STATUS. An ERASE returns its STATUS only.
 
 Each port runs its commands in the order received, one at a time, and returns
-their STATUS flits in that order. Flits of different ports are interleaved
+their STATUS flits in that order. A PROGRAM starts on its die port only once all 32
+of its DATA flits are in the bridge, so an aborted PROGRAM never reaches the
+flash. A READ returns its DATA flits once the whole page has arrived from the
+flash. Flits of different ports are interleaved
 whole, in no fixed order.
 
 Errors in the order of a port's flits:
