@@ -29,7 +29,12 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $flow_sdc
 
-synthesize -effort $synth_effort
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+  set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $synth_effort {*}$stages
 
 # REPORTS
 report_results > $reports/synth-results.txt
