@@ -1,0 +1,123 @@
+# PROJECT CHECKS
+CHECKS        = $(BUILD)/checks
+CHECK_CORNERS = ss tt ff
+CHECK_MODES   = func shift
+
+CLOCK_TREE_DB ?= $(BUILD)/final.odb
+HOLD_DB       ?= $(BUILD)/final.odb
+VT_DESIGN     ?= $(BUILD)/final.def
+SCAN_DEF      ?= $(BUILD)/final.def
+SCAN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
+
+OWN_CHECKS = check-clock-tree check-hold check-vt check-scan check-reset-x
+
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)): THREADS = 4
+
+need = @for file in $(1); do test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
+
+# One extraction of a routed database serves every session that reads it.
+spef = $(CHECKS)/$(notdir $(basename $(1))).spef
+fresh_spef = @mkdir -p $(CHECKS); test $(call spef,$(1)) -nt $(1) || rm -f $(call spef,$(1))
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+# CLOCK TREES
+check-clock-tree: check-clock-tree-bad
+	$(call need,$(CLOCK_TREE_DB))
+	$(call fresh_spef,$(CLOCK_TREE_DB))
+	@rm -rf $(CHECKS)/clock_tree && mkdir -p $(CHECKS)/clock_tree; status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CLOCK_TREE_DB) CHECK_SPEF=$(call spef,$(CLOCK_TREE_DB)) \
+	  CHECK_REPORT=$(CHECKS)/clock_tree/$$corner.txt \
+	    $(TIMED) $(RUN_ROUTER) scripts/clock_tree.tcl > $(CHECKS)/clock_tree/$$corner.log 2>&1 || status=1; \
+	  if [ -f $(CHECKS)/clock_tree/$$corner.txt ]; then cat $(CHECKS)/clock_tree/$$corner.txt; \
+	  else tail -5 $(CHECKS)/clock_tree/$$corner.log; echo "FAIL  no clock tree report at $$corner"; status=1; fi; \
+	  tail -1 $(CHECKS)/clock_tree/$$corner.log; echo; \
+	done; exit $$status
+
+# Limits that no tree meets must fail every row.
+check-clock-tree-bad:
+	$(call need,$(CLOCK_TREE_DB))
+	$(call fresh_spef,$(CLOCK_TREE_DB))
+	@rm -rf $(CHECKS)/clock_tree_bad && mkdir -p $(CHECKS)/clock_tree_bad; \
+	CHECK_LIMITS=tests/cases/clock_tree_tight.tcl CHECK_CORNER=tt CHECK_DB=$(CLOCK_TREE_DB) \
+	CHECK_SPEF=$(call spef,$(CLOCK_TREE_DB)) CHECK_REPORT=$(CHECKS)/clock_tree_bad/tt.txt \
+	  $(RUN_ROUTER) scripts/clock_tree.tcl > $(CHECKS)/clock_tree_bad/tt.log 2>&1; status=$$?; \
+	report=$(CHECKS)/clock_tree_bad/tt.txt; \
+	if [ $$status -ne 0 ] && [ -f $$report ] && [ $$(grep -c '^FAIL' $$report) -ge 12 ] && ! grep -q '^PASS' $$report; then \
+	  echo "bad clock tree limits: $$(grep -c '^FAIL' $$report) rows failed, as they must"; \
+	else echo "FAIL  the tight clock tree limits were not caught (exit $$status)"; exit 1; fi
+
+# HOLD-FIX ACCOUNT
+check-hold: check-hold-bad
+	$(call need,$(HOLD_DB))
+	$(call fresh_spef,$(HOLD_DB))
+	@rm -rf $(CHECKS)/hold && mkdir -p $(CHECKS)/hold; status=0; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(call spef,$(HOLD_DB)) \
+	  CHECK_REPORT=$(CHECKS)/hold/$$corner-$$mode.txt \
+	    $(TIMED) $(RUN_ROUTER) scripts/hold_account.tcl > $(CHECKS)/hold/$$corner-$$mode.log 2>&1 || status=1; \
+	  grep '^FAIL' $(CHECKS)/hold/$$corner-$$mode.log; \
+	  test -f $(CHECKS)/hold/$$corner-$$mode.txt || { tail -5 $(CHECKS)/hold/$$corner-$$mode.log; echo "FAIL  no hold report at $$corner in $$mode"; status=1; }; \
+	done; done; \
+	{ echo "Hold-fix account of $(HOLD_DB): hold repair cells by name (hold<N>) and every HB delay cell"; \
+	  printf '%-4s %-6s %7s %10s %10s %6s %9s %10s %9s\n' corner mode cells "area um2" "cell um2" "share%" "WNS ps" "TNS ps" unclocked; \
+	  for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do cat $(CHECKS)/hold/$$corner-$$mode.txt 2>/dev/null; done; done; \
+	} > $(CHECKS)/hold/account.txt; \
+	cat $(CHECKS)/hold/account.txt; exit $$status
+
+check-hold-bad:
+	$(call need,$(HOLD_DB))
+	$(call fresh_spef,$(HOLD_DB))
+	@rm -rf $(CHECKS)/hold_bad && mkdir -p $(CHECKS)/hold_bad; \
+	CHECK_LIMITS=tests/cases/hold_account_tight.tcl CHECK_MODE=func CHECK_CORNER=tt CHECK_DB=$(HOLD_DB) \
+	CHECK_SPEF=$(call spef,$(HOLD_DB)) CHECK_REPORT=$(CHECKS)/hold_bad/tt-func.txt \
+	  $(RUN_ROUTER) scripts/hold_account.tcl > $(CHECKS)/hold_bad/tt-func.log 2>&1; status=$$?; \
+	log=$(CHECKS)/hold_bad/tt-func.log; grep '^FAIL' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  hold and delay cells' $$log && grep -q '^FAIL  hold WNS' $$log; then \
+	  echo "bad hold limits: share and slack rows failed, as they must"; \
+	else echo "FAIL  the tight hold limits were not caught (exit $$status)"; exit 1; fi
+
+# THRESHOLD SHARE
+check-vt: check-vt-bad
+	$(call need,$(VT_DESIGN))
+	python3 scripts/vt_share.py $(VT_DESIGN)
+
+check-vt-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/vt_share.py tests/cases/vt_share_bad.def > $(CHECKS)/vt_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/vt_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  SLVT share' $(CHECKS)/vt_bad.log; then echo "bad threshold mix caught, as it must be"; \
+	else echo "FAIL  the bad threshold mix was not caught"; exit 1; fi
+
+# SCAN SHIFT
+check-scan: check-scan-bad
+	$(call need,$(SCAN_DEF) $(SCAN_CHAINS))
+	scripts/scan_shift.sh $(SCAN_DEF) $(SCAN_CHAINS) $(CHECKS)/scan
+
+# The broken chain, and no other, must fail in simulation.
+check-scan-bad:
+	$(call need,$(SCAN_DEF) $(SCAN_CHAINS))
+	@mkdir -p $(CHECKS)
+	@scripts/scan_shift.sh $(SCAN_DEF) $(SCAN_CHAINS) $(CHECKS)/scan_bad tests/cases/scan_shift_bad.txt \
+	  > $(CHECKS)/scan_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/scan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL: 1 of' $(CHECKS)/scan_bad.log; then echo "broken chain caught, as it must be"; \
+	else echo "FAIL  the broken chain was not caught"; exit 1; fi
+
+# RESET
+check-reset-x: check-reset-x-bad
+	scripts/reset_xcheck.sh $(CHECKS)/reset
+
+# The patch takes the reset off dpN_die, and exactly those eight pins must fail.
+check-reset-x-bad:
+	@mkdir -p $(CHECKS)
+	@scripts/reset_xcheck.sh $(CHECKS)/reset_bad tests/cases/reset_xcheck_bad.patch > $(CHECKS)/reset_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/reset_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'RESET X CHECK FAIL: 8 outputs' $(CHECKS)/reset_bad.log \
+	  && [ $$(grep -c ' dp[0-7]_die$$' $(CHECKS)/reset_bad.log) -eq 8 ] \
+	  && [ $$(grep -cE '^ +[0-9]+ +[1-9][0-9]* ' $(CHECKS)/reset_bad.log) -eq 8 ]; then echo "missing reset caught, as it must be"; \
+	else echo "FAIL  the missing reset was not caught"; exit 1; fi
