@@ -101,6 +101,16 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hrx] -to [get_clo
 # hrx to ctl: synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk_hrx] -to [get_clocks clk_ctl]
 
+# ctl to hrx: session number and its settle flag
+set_max_delay -ignore_clock_latency 1428 -from [get_clocks clk_ctl] -to [get_clocks clk_hrx]
+# ctl to hrx: synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_hrx]
+
+# ctl to htx: session number and its settle flag
+set_max_delay -ignore_clock_latency 1428 -from [get_clocks clk_ctl] -to [get_clocks clk_htx]
+# ctl to htx: synchronized, no hold relation
+set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_htx]
+
 # core to htx: transmit FIFO write pointer and entries, credit counts
 set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_core] -to [get_clocks clk_htx]
 # core to htx: synchronized, no hold relation

@@ -111,7 +111,9 @@ Link initialization
 The link is down after every link reset (see `Resets`_).
 
 1. While the link is down, the bridge sends an INIT flit as soon as its
-   transmitter is out of reset, and another one every 64 clk_htx cycles. INIT
+   transmitter is out of reset and holds the new session number (about 20 ns
+   after the last link reset pin is released), and another one every 64
+   clk_htx cycles. INIT
    carries ack = 10'h3FF, the current credit counts, and in its seq field the
    session number (below).
 2. The host answers every INIT that it receives with an INIT of its own,

@@ -304,11 +304,21 @@ bridge sends cumulative 8-bit counts C[p] in every header, and the host
 compares them with its own count of flits sent. A lost header costs nothing,
 because the next good one carries the whole count.
 
-Every change of C[p] passes through a pending adjustment per port that steps
-C[p] by one per clk_core cycle. This covers the release of a flit, the ramp
-from 0 to the limit after a link reset, and a raised limit. A lowered limit
-holds back that many later steps. The Gray count that crosses to clk_htx
-therefore never moves two steps at once.
+The buffer keeps, for each port, the credit in use U[p] (credits sent and
+not yet returned by a flit leaving the buffer) and a running total of U over
+all ports. In each clk_core cycle one port at most, chosen round robin among
+those below their limit, gets C[p] and U[p] raised by one, and only while the
+total is below 128. A flit that leaves lowers its port's U[p]. The same rule
+gives the ramp from 0 after a link reset, the return of each freed place and
+every limit change, so the Gray count that crosses to clk_htx never moves two
+steps at once.
+
+The total matters when limits change. The Murphi link model found that a
+pending adjustment per port, as first planned, overfills the buffer: lower
+port 0 while it still holds credit, raise port 1, and port 1's new credit
+arrives before port 0 drains. The register check on the sum of the limits
+cannot see that, because credit already sent cannot be taken back. With the
+total in the rule the sum of U[p] never exceeds 128, which the RTL asserts.
 
 At each link initialization C[p] starts from 0 and the host starts its own
 count from 0 on INIT, so the counts are absolute from that point. The link
@@ -397,6 +407,8 @@ hrx to htx                  the host's NAK                  toggle, with its seq
 hrx to htx and ctl          link up                         level                                           1000 ps
 hrx to ctl                  error counters                  five 16-bit Gray counts, at most one step per   1000 ps
                                                             clk_hrx cycle except the clear by a link reset
+ctl to hrx and htx          session number, settle flag     10-bit Gray count, one step per link reset,     1428 ps
+                                                            and a level
 core to nand, each port     operations, program data        ``nbr_async_fifo``                              714 ps
 nand to core, each port     completion codes, read data     ``nbr_async_fifo``                              1666 ps
 core to nand and back       TIMING value of each port       value held, load toggle forward,                714 ps,
@@ -748,9 +760,35 @@ past five minutes.
   return, the abort rules and the link reset. It also runs with a host that
   breaks the order rule, to show that this ends in an error and not a stall.
 
-Both check ownership, data, order and deadlock. Findings, what each model
-leaves out, and the decisions they forced: not yet run. Each counterexample
-becomes a bench test.
+Both check ownership, data, order and deadlock. The sizes, state counts and
+what each model leaves out are in the models' own notes (model/murphi). The
+runs found three faults in the first version of the interface specification,
+and each is now fixed there and in the RTL:
+
+* A stale host INIT brought up the next link. The bridge sent two INITs, the
+  host answered the first, the link came up, and a link reset followed while
+  the host's answer to the second INIT was still on the wire. That answer
+  brought up the new link, and the host went on counting sequence numbers from
+  the old one. INIT now carries a session number, a count of link resets kept
+  in the register group, and the bridge comes up only on an answer that echoes
+  it. The RTL holds back INIT and ignores host INITs until the new number has
+  crossed into clk_hrx and clk_htx.
+* A limit write overfilled the receive buffer (see Credits). Credits now rise
+  only while the sum of the credit in use is below 128.
+* An abort lost a chunk token when the aborted PROGRAM's chunk and another
+  chunk were freed in the same cycle on one pulse. The port engine sends the
+  two frees in separate cycles.
+
+The models also fixed these readings of the interface: one CONTROL flit alone
+carries a NAK, the 512-cycle idle CONTROL is needed for progress after a lost
+CONTROL, a stray DATA flit always leaves the buffer and is dropped by its
+port, and a PROGRAM reaches the flash only once all its data has arrived.
+
+Each counterexample is to become a bench run: a host INIT on the wire across a
+rst_core_n pulse with the bridge's first new INIT lost, a CREDIT_LIMIT write
+of 0 then 16 to one port while its flits are still in the buffer and a lower
+on one port followed by a raise on another, and PROGRAM A with its data,
+PROGRAM B, and a READ before B's data, swept in timing.
 
 Sign-off
 --------

@@ -115,6 +115,7 @@ module nbr (
   logic       reset_htx;
   logic       reset_nand;
   logic       reset_ctl;
+  logic       link_reset_ctl;
 
   assign link_reset_n = {rst_nand_n, rst_htx_n, rst_hrx_n, rst_core_n};
 
@@ -148,6 +149,14 @@ module nbr (
     .reset (reset_ctl)
   );
 
+  // The register group counts link resets for the session number, so it
+  // watches the link pins as well. This level resets nothing.
+  nbr_reset_sync #(.PINS(4)) u_reset_link_ctl (
+    .clk   (clk_ctl),
+    .rst_n (link_reset_n),
+    .reset (link_reset_ctl)
+  );
+
   // HOST RECEIVE
   logic         rx_fifo_wvalid;
   logic [383:0] rx_fifo_wdata;
@@ -167,10 +176,14 @@ module nbr (
   logic [15:0]  duplicate_flits_gray;
   logic [15:0]  framing_errors_gray;
   logic [15:0]  protocol_errors_gray;
+  logic [9:0]   session_gray;
+  logic         session_busy;
 
   nbr_rx_link u_rx_link (
     .clk                  (clk_hrx),
     .reset                (reset_hrx),
+    .session_gray         (session_gray),
+    .session_busy         (session_busy),
     .hrx_data             (hrx_data),
     .hrx_valid            (hrx_valid),
     .fifo_wvalid          (rx_fifo_wvalid),
@@ -452,6 +465,8 @@ module nbr (
     .fifo_rready       (tx_fifo_rready),
     .fifo_rdata        (tx_fifo_rdata),
     .credit_gray       (credit_gray),
+    .session_gray      (session_gray),
+    .session_busy      (session_busy),
     .link_up           (link_up),
     .ack_gray          (ack_gray),
     .ack_resend_toggle (ack_resend_toggle),
@@ -487,6 +502,9 @@ module nbr (
     .timing_load_req      (regs_timing_load_req),
     .timing_load_done     (regs_timing_load_done),
     .data_errors          (regs_data_errors),
+    .link_reset           (link_reset_ctl),
+    .session_gray         (session_gray),
+    .session_busy         (session_busy),
     .link_up              (link_up),
     .crc_errors_gray      (crc_errors_gray),
     .sequence_errors_gray (sequence_errors_gray),

@@ -31,6 +31,11 @@ module nbr_regs (
   input  logic [7:0]   timing_load_done,
   input  logic [127:0] data_errors,
 
+  // LINK SESSION, to clk_hrx and clk_htx
+  input  logic         link_reset,     // link reset pins synchronized to clk_ctl
+  output logic [9:0]   session_gray,
+  output logic         session_busy,
+
   // LINK STATUS, clk_hrx side
   input  logic         link_up,
   input  logic [15:0]  crc_errors_gray,
@@ -87,6 +92,36 @@ module nbr_regs (
   always_ff @(posedge clk) begin
     counter_value <= counter_binary;
   end
+
+  // LINK SESSION
+  // The session number counts the ends of link resets and crosses as a Gray
+  // count. session_busy tells the link side not to use it. Busy rises two
+  // cycles before a clear by reset reaches the Gray code and falls two cycles
+  // after a step, so a link domain that sees it low also holds the new number.
+  logic [9:0] session;
+  logic       session_clear;
+  logic [2:0] link_reset_pipe;
+  logic       link_reset_end;
+
+  assign link_reset_end = link_reset_pipe[0] & ~link_reset;
+
+  always_ff @(posedge clk) begin
+    link_reset_pipe <= {link_reset_pipe[1:0], link_reset};
+    session_clear <= reset;
+    session_busy <= reset | link_reset | (|link_reset_pipe);
+    session_gray <= session ^ (session >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (session_clear) begin
+      session <= '0;
+    end else if (link_reset_end) begin
+      session <= session + 10'd1;
+    end
+  end
+
+  a_session_gray_step : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (((session_gray ^ $past(session_gray)) & ((session_gray ^ $past(session_gray)) - 1'b1)) == '0));
 
   // SETTINGS
   logic [7:0]  limit [8];

@@ -104,7 +104,7 @@ module nbr_rx_buffer
   logic [1:0]   fifo_class;
   logic         capture;
   logic         accept;
-  logic [7:0]   credit_used;
+  logic [7:0]   credit_spent;         // C[p] equals the flits received
   logic         input_clk;
 
   assign fifo_port = fifo_rdata[256+97:256+95];
@@ -115,7 +115,7 @@ module nbr_rx_buffer
   assign capture = fifo_rvalid & fifo_rready;
 
   // a flit beyond its port's credit is dropped here
-  assign accept = capture & ~credit_used[fifo_port];
+  assign accept = capture & ~credit_spent[fifo_port];
 
   nbr_clock_gate u_input_gate (
     .clk         (clk),
@@ -441,60 +441,132 @@ module nbr_rx_buffer
   assign disp_data = stage_valid[8] ? payload_w2 : payload_w1;
 
   // CREDITS
-  // C[p] steps by at most one a cycle while its pending adjustment is
-  // positive. Releases add one, and limit changes add or subtract one step at
-  // a time on phase 1, so the adjustment moves by at most two a cycle.
-  logic [7:0] credit [8];
+  // The grant reads an eligibility registered a cycle earlier. That register
+  // already counts the grant made in its own cycle, and a flit leaving in
+  // that cycle can only make it cautious, so no port is granted past its limit.
+  logic [7:0] credit [8];             // C[p]
+  logic [7:0][7:0] in_use;            // U[p]
   logic [7:0] received [8];
+  logic [7:0] in_use_total;
+  logic [7:0] total_up;
+  logic [7:0] total_down;
+  logic [7:0] below_limit;
+  logic [7:0] credit_after;           // ports after the last grant
+  logic [7:0] credit_masked;
+  logic [7:0] credit_grant;
+  logic [7:0] credit_leave;
+  logic       credit_room;
+  logic       credit_any;
 
+  assign credit_room = in_use_total < 8'd128;
+  assign credit_any = credit_room & (|below_limit);
+  assign credit_masked = below_limit & credit_after;
+
+  // ROUND ROBIN GRANT
+  always_comb begin
+    credit_grant = '0;
+    if (credit_room) begin
+      for (int p = 7; p >= 0; p--) begin
+        if (below_limit[p]) begin
+          credit_grant = 8'(1) << p;
+        end
+      end
+      for (int p = 7; p >= 0; p--) begin
+        if (credit_masked[p]) begin
+          credit_grant = 8'(1) << p;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_after <= '0;
+    end else if (credit_any) begin
+      for (int p = 0; p < 8; p++) begin
+        credit_after[p] <= |(credit_grant & ((8'(1) << p) - 8'd1));
+      end
+    end
+  end
+
+  // a flit leaves when its slot is freed
+  assign credit_leave = read_word12 ? read_grant : 8'd0;
+
+  // both neighbours are formed ahead, so the late grant only selects
+  assign total_up = in_use_total + 8'd1;
+  assign total_down = in_use_total - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_use_total <= 8'd0;
+    end else begin
+      case ({credit_any, read_word12})
+        2'b10: in_use_total <= total_up;
+        2'b01: in_use_total <= total_down;
+        default: in_use_total <= in_use_total;
+      endcase
+    end
+  end
+
+  // PORT COUNTS
   for (genvar p = 0; p < 8; p++) begin : g_credit
-    logic [8:0] adjust;
-    logic       positive;
-    logic [7:0] limit_applied;
-    logic       limit_up;
-    logic       limit_down;
-    logic       step_up;
-    logic       step_down;
-    logic       release_flit;
-    logic [8:0] adjust_next;
+    logic [7:0] limit;
+    logic [7:0] credit_up;
+    logic [7:0] in_use_up;
+    logic [7:0] in_use_down;
 
-    assign step_up = phase & limit_up;
-    assign step_down = phase & limit_down;
-    assign release_flit = pop & read_grant[p];
-    assign adjust_next = adjust + 9'(release_flit) + 9'(step_up) - 9'(step_down) - 9'(positive);
+    assign limit = credit_limit[8*p+:8];
+    assign credit_up = credit[p] + 8'd1;
+    assign in_use_up = in_use[p] + 8'd1;
+    assign in_use_down = in_use[p] - 8'd1;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        adjust <= {1'b0, credit_limit[8*p+:8]};
-        positive <= (credit_limit[8*p+:8] != 8'd0);
-        limit_applied <= credit_limit[8*p+:8];
-        limit_up <= 1'b0;
-        limit_down <= 1'b0;
         credit[p] <= 8'd0;
+        in_use[p] <= 8'd0;
+        below_limit[p] <= 1'b0;
         received[p] <= 8'd0;
-        credit_used[p] <= 1'b1;
+        credit_spent[p] <= 1'b1;
         credit_gray[8*p+:8] <= 8'd0;
       end else begin
-        adjust <= adjust_next;
-        positive <= ~adjust_next[8] & (adjust_next != 9'd0);
-        limit_up <= (credit_limit[8*p+:8] > limit_applied) & ~phase;
-        limit_down <= (credit_limit[8*p+:8] < limit_applied) & ~phase;
-        if (step_up) begin
-          limit_applied <= limit_applied + 8'd1;
-        end else if (step_down) begin
-          limit_applied <= limit_applied - 8'd1;
+        if (credit_grant[p]) begin
+          credit[p] <= credit_up;
         end
-        credit[p] <= credit[p] + 8'(positive);
+        case ({credit_grant[p], credit_leave[p]})
+          2'b10: in_use[p] <= in_use_up;
+          2'b01: in_use[p] <= in_use_down;
+          default: in_use[p] <= in_use[p];
+        endcase
+        if (credit_grant[p]) begin
+          below_limit[p] <= {1'b0, in_use_up} < {1'b0, limit};
+        end else begin
+          below_limit[p] <= in_use[p] < limit;
+        end
         if (accept && (fifo_port == 3'(p))) begin
           received[p] <= received[p] + 8'd1;
         end
-        credit_used[p] <= (credit[p] == received[p]);
+        credit_spent[p] <= (credit[p] == received[p]);
         credit_gray[8*p+:8] <= credit[p] ^ (credit[p] >> 1);
       end
     end
 
     a_credit_gray_step : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       ((credit_gray[8*p+:8] ^ $past(credit_gray[8*p+:8])) & ((credit_gray[8*p+:8] ^ $past(credit_gray[8*p+:8])) - 1'b1)) == '0);
+    a_in_use_max : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      in_use[p] <= 8'd128);
+    a_in_use_leave : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      ~credit_leave[p] | (in_use[p] != 8'd0));
   end
+
+  // CREDIT CHECKS
+  a_in_use_total_max : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    in_use_total <= 8'd128);
+  a_in_use_total_sum : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (9'(in_use[0]) + 9'(in_use[1]) + 9'(in_use[2]) + 9'(in_use[3]) + 9'(in_use[4]) + 9'(in_use[5])
+     + 9'(in_use[6]) + 9'(in_use[7])) == {1'b0, in_use_total});
+  a_credit_one_grant : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ((credit_grant & (credit_grant - 8'd1)) == '0) && ((credit_grant != '0) == credit_any));
+  a_credit_one_leave : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (credit_leave & (credit_leave - 8'd1)) == '0);
 
 endmodule

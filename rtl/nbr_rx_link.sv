@@ -4,6 +4,8 @@ module nbr_rx_link
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic [9:0]   session_gray,
+  input  logic         session_busy,
   input  logic [127:0] hrx_data,
   input  logic         hrx_valid,
   output logic         fifo_wvalid,
@@ -51,6 +53,7 @@ module nbr_rx_link
   logic         type_init;
   logic         type_sequenced;
   logic         type_other;
+  logic         session_match;
   logic         seq_match;
   logic         seq_behind;
   logic [9:0]   flit_ack;
@@ -67,6 +70,11 @@ module nbr_rx_link
   logic         nak_needed;
   logic         nak_outstanding;
 
+  logic [9:0]   session_gray_sync;
+  logic         session_busy_sync;
+  logic [9:0]   session;
+  logic         session_ready;
+
   logic [9:0]   host_ack_target;
   logic [9:0]   host_ack_count;
   logic [9:0]   host_ack_distance;
@@ -76,6 +84,29 @@ module nbr_rx_link
   logic         host_nak_waiting;
   logic [9:0]   host_nak_waiting_seq;
   logic [2:0]   host_nak_spacing;
+
+  // SESSION NUMBER
+  // The number is taken only while the register side marks it settled, so
+  // an INIT cannot match the number from before a link reset.
+  nbr_sync #(.WIDTH(11)) u_session_sync (
+    .clk (clk),
+    .d   ({session_busy, session_gray}),
+    .q   ({session_busy_sync, session_gray_sync})
+  );
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      session[i] <= ^(session_gray_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      session_ready <= 1'b0;
+    end else begin
+      session_ready <= ~session_busy_sync;
+    end
+  end
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -164,6 +195,7 @@ module nbr_rx_link
     type_sequenced <= (word0[111:108] == FLIT_COMMAND) | (word0[111:108] == FLIT_DATA);
     seq_match <= seq_offset == 10'd0;
     seq_behind <= seq_offset[9];
+    session_match <= session_ready & (word0[107:98] == session);
     flit_ack <= word0[93:84];
     flit_nak <= word0[94];
   end
@@ -177,7 +209,7 @@ module nbr_rx_link
   assign accept = flit_good & link_up & type_sequenced & seq_match & ~fifo_wfull;
   assign duplicate = flit_good & link_up & type_sequenced & seq_behind;
   assign ahead = flit_good & link_up & type_sequenced & ~seq_match & ~seq_behind;
-  assign protocol_error = flit_good & (type_other | (type_init & link_up) | (type_sequenced & ~link_up));
+  assign protocol_error = flit_good & (type_other | (type_init & (link_up | ~session_match)) | (type_sequenced & ~link_up));
   assign nak_needed = link_up & (crc_error | ahead);
 
   always_ff @(posedge clk) begin
@@ -191,7 +223,7 @@ module nbr_rx_link
       nak_outstanding <= 1'b0;
     end else begin
       fifo_wvalid <= accept;
-      if (flit_good & type_init) begin
+      if (flit_good & type_init & session_match) begin
         link_up <= 1'b1;
       end
       if (accept) begin

@@ -10,6 +10,8 @@ module nbr_tx_link
   output logic         fifo_rready,
   input  logic [272:0] fifo_rdata,
   input  logic [63:0]  credit_gray,
+  input  logic [9:0]   session_gray,
+  input  logic         session_busy,
   input  logic         link_up,
   input  logic [9:0]   ack_gray,
   input  logic         ack_resend_toggle,
@@ -36,6 +38,10 @@ module nbr_tx_link
   logic [9:0]   host_ack_now;
   logic [9:0]   host_ack_seq;
   logic [63:0]  credits_now;
+  logic [9:0]   session_gray_sync;
+  logic         session_busy_sync;
+  logic [9:0]   session;
+  logic         session_ready;
 
   logic         payload_kind;         // 0 DATA, 1 STATUS
   logic [2:0]   payload_port;
@@ -173,6 +179,12 @@ module nbr_tx_link
     .q   (credit_gray_sync)
   );
 
+  nbr_sync #(.WIDTH(11)) u_session_sync (
+    .clk (clk),
+    .d   ({session_busy, session_gray}),
+    .q   ({session_busy_sync, session_gray_sync})
+  );
+
   // Toggle history runs through reset, so an event from before the release
   // is dropped rather than taken late.
   always_ff @(posedge clk) begin
@@ -195,6 +207,23 @@ module nbr_tx_link
       for (int i = 0; i < 8; i++) begin
         credits_now[8 * p + i] = ^(credit_gray_sync[8 * p +: 8] >> i);
       end
+    end
+  end
+
+  // SESSION NUMBER
+  // INIT waits until the register side marks the number settled, so the
+  // first INIT after a link reset already carries the new one.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      session[i] <= ^(session_gray_sync >> i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      session_ready <= 1'b0;
+    end else begin
+      session_ready <= ~session_busy_sync;
     end
   end
 
@@ -337,7 +366,7 @@ module nbr_tx_link
   assign replay_hold = replay_active | replay_request | replay_nak_valid | replay_timeout | host_nak_event;
   assign payload_ready = fifo_rvalid & ~held_count[8];
 
-  assign start_init = slot & ~link_up_sync & (init_due | (&init_timer));
+  assign start_init = slot & ~link_up_sync & session_ready & (init_due | (&init_timer));
   assign start_replay = slot & link_up_sync & replay_active & replay_ready & ~replay_request & ~replay_nak_valid
                       & ~replay_timeout;
   assign start_nak = slot & link_up_sync & ~replay_hold & nak_pending;
@@ -458,6 +487,7 @@ module nbr_tx_link
     header[127:112] = FLIT_MARKER;
     if (~link_up_sync) begin
       header[111:108] = FLIT_INIT;
+      header[107:98] = session;
     end else if (start_new) begin
       header[111:108] = payload_kind ? FLIT_STATUS : FLIT_DATA;
       header[107:98] = next_seq;
