@@ -115,46 +115,53 @@ module nbr (
   logic       reset_htx;
   logic       reset_nand;
   logic       reset_ctl;
+  logic       reset_ctl_early;
   logic       link_reset_ctl;
 
   assign link_reset_n = {rst_nand_n, rst_htx_n, rst_hrx_n, rst_core_n};
 
   nbr_reset_sync #(.PINS(4)) u_reset_core (
-    .clk   (clk_core),
-    .rst_n (link_reset_n),
-    .reset (reset_core)
+    .clk         (clk_core),
+    .rst_n       (link_reset_n),
+    .reset       (reset_core),
+    .reset_early ()
   );
 
   nbr_reset_sync #(.PINS(4)) u_reset_hrx (
-    .clk   (clk_hrx),
-    .rst_n (link_reset_n),
-    .reset (reset_hrx)
+    .clk         (clk_hrx),
+    .rst_n       (link_reset_n),
+    .reset       (reset_hrx),
+    .reset_early ()
   );
 
   nbr_reset_sync #(.PINS(4)) u_reset_htx (
-    .clk   (clk_htx),
-    .rst_n (link_reset_n),
-    .reset (reset_htx)
+    .clk         (clk_htx),
+    .rst_n       (link_reset_n),
+    .reset       (reset_htx),
+    .reset_early ()
   );
 
   nbr_reset_sync #(.PINS(4)) u_reset_nand (
-    .clk   (clk_nand),
-    .rst_n (link_reset_n),
-    .reset (reset_nand)
+    .clk         (clk_nand),
+    .rst_n       (link_reset_n),
+    .reset       (reset_nand),
+    .reset_early ()
   );
 
   nbr_reset_sync #(.PINS(1)) u_reset_ctl (
-    .clk   (clk_ctl),
-    .rst_n (rst_ctl_n),
-    .reset (reset_ctl)
+    .clk         (clk_ctl),
+    .rst_n       (rst_ctl_n),
+    .reset       (reset_ctl),
+    .reset_early (reset_ctl_early)
   );
 
   // The register group counts link resets for the session number, so it
   // watches the link pins as well. This level resets nothing.
   nbr_reset_sync #(.PINS(4)) u_reset_link_ctl (
-    .clk   (clk_ctl),
-    .rst_n (link_reset_n),
-    .reset (link_reset_ctl)
+    .clk         (clk_ctl),
+    .rst_n       (link_reset_n),
+    .reset       (link_reset_ctl),
+    .reset_early ()
   );
 
   // HOST RECEIVE
@@ -480,6 +487,7 @@ module nbr (
   nbr_regs u_regs (
     .clk                  (clk_ctl),
     .reset                (reset_ctl),
+    .reset_early          (reset_ctl_early),
     .s_axi_awaddr         (s_axi_awaddr),
     .s_axi_awvalid        (s_axi_awvalid),
     .s_axi_awready        (s_axi_awready),

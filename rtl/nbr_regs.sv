@@ -2,6 +2,7 @@
 module nbr_regs (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_early,    // high from the pin's assertion to the end of reset
 
   // AXI4-LITE
   /* verilator lint_off UNUSEDSIGNAL */
@@ -44,6 +45,15 @@ module nbr_regs (
   input  logic [15:0]  framing_errors_gray,
   input  logic [15:0]  protocol_errors_gray
 );
+
+  // READY GATING
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+
+  assign s_axi_awready = awready_q & ~reset_early;
+  assign s_axi_wready = wready_q & ~reset_early;
+  assign s_axi_arready = arready_q & ~reset_early;
 
   localparam logic [31:0] BLOCK_ID = 32'h4E42_5231;
   localparam logic [7:0] CREDIT_LIMIT_RESET = 8'd16;
@@ -173,8 +183,8 @@ module nbr_regs (
       write_state <= WRITE_IDLE;
       aw_have <= 1'b0;
       w_have <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
@@ -182,20 +192,20 @@ module nbr_regs (
         WRITE_IDLE: begin
           if (aw_take) begin
             aw_have <= 1'b1;
-            s_axi_awready <= 1'b0;
+            awready_q <= 1'b0;
           end else if (!aw_have) begin
-            s_axi_awready <= 1'b1;
+            awready_q <= 1'b1;
           end
           if (w_take) begin
             w_have <= 1'b1;
-            s_axi_wready <= 1'b0;
+            wready_q <= 1'b0;
           end else if (!w_have) begin
-            s_axi_wready <= 1'b1;
+            wready_q <= 1'b1;
           end
           if ((aw_have | aw_take) & (w_have | w_take)) begin
             write_state <= WRITE_DECODE;
-            s_axi_awready <= 1'b0;
-            s_axi_wready <= 1'b0;
+            awready_q <= 1'b0;
+            wready_q <= 1'b0;
           end
         end
 
@@ -237,8 +247,8 @@ module nbr_regs (
             s_axi_bvalid <= 1'b0;
             aw_have <= 1'b0;
             w_have <= 1'b0;
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
           end
         end
       endcase
@@ -337,22 +347,22 @@ module nbr_regs (
     if (reset) begin
       read_busy <= 1'b0;
       read_decode <= 1'b0;
-      s_axi_arready <= 1'b0;
+      arready_q <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
       if (s_axi_arvalid & s_axi_arready) begin
         read_busy <= 1'b1;
         read_decode <= 1'b1;
-        s_axi_arready <= 1'b0;
+        arready_q <= 1'b0;
       end else if (read_decode) begin
         read_decode <= 1'b0;
         s_axi_rvalid <= 1'b1;
       end else if (s_axi_rvalid & s_axi_rready) begin
         read_busy <= 1'b0;
         s_axi_rvalid <= 1'b0;
-        s_axi_arready <= 1'b1;
+        arready_q <= 1'b1;
       end else if (!read_busy) begin
-        s_axi_arready <= 1'b1;
+        arready_q <= 1'b1;
       end
     end
   end

@@ -4,7 +4,8 @@ module nbr_reset_sync #(
 ) (
   input  logic            clk,
   input  logic [PINS-1:0] rst_n,
-  output logic            reset
+  output logic            reset,
+  output logic            reset_early   // asserted with the pin, released with reset
 );
 
   logic [PINS-1:0] pin_released;
@@ -49,5 +50,9 @@ module nbr_reset_sync #(
   end
 
   assign reset = reset_pipe[1];
+
+  // Ports with a handshake close on this, so that nothing is taken in the
+  // cycles before the synchronous reset arrives.
+  assign reset_early = hold | reset_pipe[1];
 
 endmodule
