@@ -80,7 +80,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "nbr_tb",
+    "files": [
+      "model/nbr_model_pkg.sv",
+      "tb/nbr_tb_pkg.sv",
+      "tb/nbr_tb_host_pkg.sv",
+      "tb/nbr_tb_phy_pkg.sv",
+      "tb/nbr_tb_axi_pkg.sv",
+      "tb/nbr_tb_tests_pkg.sv",
+      "tb/nbr_tb_host.sv",
+      "tb/nbr_tb_phy.sv",
+      "tb/nbr_tb_axi.sv",
+      "tb/nbr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload",
+      "+test=ack",
+      "+test=link_errors",
+      "+test=credits",
+      "+test=resets_link",
+      "+test=resets_nand",
+      "+test=resets_ctl",
+      "+test=timing",
+      "+test=protocol"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": null,
   "model": null,
   "macros": [
