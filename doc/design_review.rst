@@ -11,7 +11,9 @@ These budgets were recomputed and held: the outline and utilization
 SRAM paths at 1.4 GHz, the three port budgets, the clock insertion estimate,
 the throughput table and the cell count against the sign-off machine.
 
-Every test named below is planned, since no bench run or layout exists yet.
+The bench runs named below pass in Verilator and in the simulator, and the
+Murphi runs pass under make model. Rows still marked planned are not covered
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ Every test named below is planned, since no bench run or layout exists yet.
        the hrx-to-core FIFO. A link reset drops what the FIFO and the buffer
        hold, and INIT tells the host that its open commands are aborted. The
        ACK path is 12 ns by estimate, alignment stage included.
-     - ack run, ack_turnaround_ns over random clock phases (planned).
-       resets_link run (planned).
+     - ack run, ack_turnaround_ns over random clock phases.
+       resets_link run.
    * - R2
      - Commands had no credit. Port 5's dies are programming and the host
        queues reads: the port's 12 entries fill, then its share of the
@@ -45,26 +47,25 @@ Every test named below is planned, since no bench run or layout exists yet.
        releases a flit only when its port has a free queue entry or chunk, so
        a full port holds only its own share.
      - credits run, one port held busy by long program times while the others
-       stream (planned). Murphi port model (planned).
+       stream. Murphi port model.
    * - R3
      - Gray counts could move several steps at once. A FIFO pointer advanced
        by four words when a flit committed (Gray 0000 to 0110, which can be
        sampled as 0100, that is 7), and credits were released four at once
        after reset.
      - serious
-     - FIFOs hold one flit an entry. Every change of a credit count passes a
-       pending adjustment stepped once per clk_core cycle. The RTL asserts one
-       step per source cycle at every Gray-coded source.
+     - FIFOs hold one flit an entry. A credit count rises at most one step per
+       clk_core cycle, one port at a time. The RTL asserts one step per source
+       cycle at every Gray-coded source.
      - Those assertions, in every bench run. credits run, a limit raised by a
-       register write in mid-traffic (planned).
+       register write in mid-traffic.
    * - R4
      - TIMING crossed to clk_nand with a load toggle and no acknowledgment.
        Two writes 1.43 ns apart tear the value or lose one load.
      - minor
      - An acknowledgment toggle comes back, and the next update of that port
        waits for it, holding the AXI write response.
-     - timing run, back-to-back TIMING writes to one port checked at the PHY
-       (planned).
+     - timing run, back-to-back TIMING writes to one port checked at the PHY.
    * - R5
      - Each reset reached only its own domain. With the hrx-to-core FIFO at
        write pointer 13 and read pointer 11, a core reset pulse clears the read
@@ -73,8 +74,7 @@ Every test named below is planned, since no bench run or layout exists yet.
      - Every link reset pin is synchronized into all four link domains, which
        reset together (see S6).
      - resets_link and resets_nand runs, each pin pulsed for one cycle in
-       mid-traffic with a transfer in the first cycle after release
-       (planned).
+       mid-traffic with a transfer in the first cycle after release.
    * - R6
      - Credits were sent as counts of freed chunks. After a core reset frees
        all four of port 3's chunks, nothing is freed again, so port 3 never
@@ -83,8 +83,8 @@ Every test named below is planned, since no bench run or layout exists yet.
      - Credits are cumulative counts of receive-buffer flits. At every link
        initialization C[p] restarts from 0 and rises to the limit, INIT
        carries it, and the host takes it as its new start.
-     - resets_link run followed by program data to every port (planned).
-       Murphi link model with the link reset (planned).
+     - resets_link run followed by program data to every port.
+       Murphi link model with the link reset.
    * - R7
      - A clk_nand reset cleared the held TIMING values and no load followed,
        so the next command ran on reset timing.
@@ -92,7 +92,7 @@ Every test named below is planned, since no bench run or layout exists yet.
      - A port loads its TIMING value again before it accepts a command after
        any link reset.
      - resets_nand run with non-default TIMING, t_adl and t_wb checked at the
-       PHY (planned).
+       PHY.
    * - R8
      - Scan ports cut by a false path in func count as asynchronous inputs
        with no bound, so the sign-off constrained and exceptions checks fail.
@@ -100,20 +100,21 @@ Every test named below is planned, since no bench run or layout exists yet.
      - scan_en is held at 0 by case analysis in func. scan_in and scan_out are
        bounded by set_max_delay -ignore_clock_latency and cut for hold, each
        with its reason. The flow's own SDC leaves scan_en free.
-     - Sign-off early check in CI in both modes (planned). Sign-off sdc,
-       constrained and exceptions checks in both modes (planned).
+     - Sign-off early check (sdc, constrained and exceptions) in both modes,
+       which passes on the placed design and runs in CI. The same checks of
+       the whole sign-off (planned).
    * - R9
      - Setup uncertainty of 21.4 and 42.8 ps is below 3% of 714 and 1428 ps.
      - minor
      - 21.5 and 42.9 ps in the limits, 22 and 43 ps in the SDC.
-     - Sign-off sdc check (planned).
+     - Sign-off sdc check, which passes in the early run.
    * - R10
      - SRAM orientation was given two ways (MY and R0, then an MX flip), and
        the floorplan check can hold only one.
      - minor
      - The west SRAM of a pair is R180 and the east one MX, so the pin edges
        face the channel with control and clock pins at the south end.
-     - CI floorplan check of macro orientation (planned).
+     - CI floorplan check of macro orientation.
    * - R11
      - A clk_core trunk balanced at SS from its west pin leaves the near
        sinks 25 ps early at FF, and a 40 ps SRAM clock advance on top gives 70
@@ -123,7 +124,8 @@ Every test named below is planned, since no bench run or layout exists yet.
        binary tree. The SRAM advance is at most 20 ps, and the rest of the
        SRAM hold takes about two buffers an input (near 3% of cell area).
        Skew is measured at SS, TT and FF over all sinks.
-     - Clock-tree script at three corners, hold-fix account (planned).
+     - Clock-tree script at three corners and hold-fix account, both run
+       on the routed design and not yet met (see runs).
    * - R12
      - Channels between paired SRAMs are about 16 um, about 12 um of rows
        after the default halo. The stock tap insertion leaves rows under 14 um
@@ -132,7 +134,7 @@ Every test named below is planned, since no bench run or layout exists yet.
      - serious
      - Channel rows at least 14 um wide after the halo, or taps placed by
        script.
-     - Sign-off early check (tap rule) in CI, CI floorplan check (planned).
+     - Sign-off early check (tap rule) in CI, CI floorplan check.
    * - R13
      - Default vias between M6 and M7 straps put cuts 34 nm apart against the
        deck's 45 nm, which shows only at sign-off.
@@ -154,8 +156,8 @@ Every test named below is planned, since no bench run or layout exists yet.
        chunk. The link initializes again, INIT tells the host that every
        command without a STATUS is aborted, and the host sends no sequenced
        flit until the link is up.
-     - resets_link and resets_nand runs (planned). Murphi link model with the
-       link reset (planned).
+     - resets_link and resets_nand runs. Murphi link model with the
+       link reset.
    * - S2
      - Link initialization granted the full credit while the receive buffer
        still held flits. Port 3 stalls with 16 flits, rst_hrx_n pulses, INIT
@@ -166,7 +168,7 @@ Every test named below is planned, since no bench run or layout exists yet.
        it and clears its pending credit steps. C[p] restarts from 0, and the
        absolute counts that INIT carries match an empty buffer.
      - resets_link run with one port's share full at the reset (planned).
-       credits run (planned).
+       credits run.
    * - S3
      - A clk_nand reset returned credits twice and left late program data
        with no owner. Credits of flits that had already left the buffer came
@@ -177,7 +179,7 @@ Every test named below is planned, since no bench run or layout exists yet.
        or chunks. Counts and chunks restart from reset. DATA flits that arrive
        while the link is down are dropped, and a DATA flit with no PROGRAM
        waiting is dropped and counted in DATA_ERRORS without taking a chunk.
-     - resets_nand run (planned). Murphi port model (planned).
+     - resets_nand run. Murphi port model.
    * - S4
      - Commands and program data in one ordered list per port could
        deadlock. With 12 entries and a credit limit of 16, the host sends 13
@@ -191,8 +193,8 @@ Every test named below is planned, since no bench run or layout exists yet.
        PROTOCOL and frees its chunk, and a stray DATA flit is dropped and
        counted in DATA_ERRORS, so a host that breaks the rule sees errors and
        never a stall.
-     - protocol run (planned). Murphi port model, also with a host that
-       breaks the rule (planned).
+     - protocol run. Murphi port model, also with a host that
+       breaks the rule.
    * - S5
      - A lost ACK or credit flit on an idle link was never recovered.
        Sequenced payload-less flits need ACKs of their own forever, and
@@ -206,8 +208,8 @@ Every test named below is planned, since no bench run or layout exists yet.
        progress, and replays every held flit when its 2048-cycle timer runs
        out. A host flit whose loss no later flit reveals is recovered by the
        host's own replay timer.
-     - link_errors run, lost CONTROL flits and ACKs recovered (planned).
-       Murphi link model over lossy channels (planned).
+     - link_errors run, lost CONTROL flits and ACKs recovered.
+       Murphi link model over lossy channels.
    * - S6
      - Resets from other domains asserted asynchronously into running
        synchronous logic. A reset copy that asserts at an arbitrary time
@@ -220,5 +222,49 @@ Every test named below is planned, since no bench run or layout exists yet.
        of each crossing are in reset together before either leaves it, and
        pointers and toggles restart from zero on both sides.
      - resets_link, resets_nand and resets_ctl runs, one-cycle pulses in
-       mid-traffic with an access in the first cycle after release (planned).
+       mid-traffic with an access in the first cycle after release.
        Sign-off crossings check (planned).
+   * - M1
+     - Found by the Murphi link model. The bridge sent two INITs, the host
+       answered the first and the link came up. A link reset followed while
+       the host's answer to the second INIT was still on the wire. That answer
+       brought up the new link, and the host counted sequence numbers from the
+       old one.
+     - serious
+     - INIT carries a session number, a count of link resets kept in the
+       register group, and the bridge comes up only on an answer that echoes
+       it. The link units send and accept no INIT until the new number has
+       crossed.
+     - Murphi link model (the run without the session number must fail).
+       A bench run with a stale host INIT across a rst_core_n pulse
+       (planned).
+   * - M2
+     - Found by the Murphi link model. Port 0 is lowered while it still holds
+       credit and port 1 is raised. Port 1's new credit arrives before port 0
+       drains, and the host fills more than the buffer holds. The check on the
+       sum of the limits cannot see it.
+     - serious
+     - A credit count rises only while the sum over ports of credit in use
+       is below 128, and the RTL asserts that the sum never exceeds it.
+     - Murphi link model (the run without the gate must fail). credits run
+       with limit writes in mid-traffic. A write of 0 then 16 to one port
+       while its flits are in the buffer (planned).
+   * - M3
+     - Found by the Murphi port model. With three or more queue entries, an
+       aborted PROGRAM's chunk and a finished PROGRAM's chunk were freed in
+       the same cycle on one pulse, and one chunk token was lost until the
+       next link reset.
+     - serious
+     - The port engine sends the two frees in separate cycles.
+     - Murphi port model (the run that frees both at once must fail). A
+       bench run with PROGRAM A and its data, PROGRAM B and a READ before B's
+       data, swept in timing (planned).
+   * - B1
+     - Found by the bench run resets_ctl. After a one-cycle rst_ctl_n pulse
+       the AXI readies stayed high for the two cycles before the synchronous
+       reset arrived, so a write and a read were taken and then lost without
+       a response.
+     - serious
+     - The readies are closed from the moment the pin is asserted by the
+       reset synchronizer's early output, until the reset ends.
+     - resets_ctl run.
