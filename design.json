@@ -106,7 +106,10 @@
       "+test=resets_nand",
       "+test=resets_ctl",
       "+test=timing",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=buffer",
+      "+test=sessions",
+      "+test=chunks"
     ],
     "timescale": "1ns/1ps"
   },

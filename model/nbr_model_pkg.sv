@@ -256,6 +256,7 @@ package nbr_model_pkg;
     bit done;
     int data_received;
     real data_sample_ns [PAGE_FLITS];
+    real command_sample_ns = -1.0;      // the bridge took the last word of the COMMAND flit
     page_t received;
 
     function new(int id, int port, logic [7:0] opcode, logic [7:0] tag, logic die, logic [31:0] row);

@@ -342,6 +342,9 @@ module nbr_tb;
       "resets_nand": watchdog_ns = 50000.0;
       "resets_ctl": watchdog_ns = 50000.0;
       "timing": watchdog_ns = 20000.0;
+      "buffer": watchdog_ns = 40000.0;
+      "sessions": watchdog_ns = 60000.0;
+      "chunks": watchdog_ns = 80000.0;
       default: watchdog_ns = 20000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));

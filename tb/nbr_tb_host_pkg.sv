@@ -7,7 +7,12 @@ package nbr_tb_host_pkg;
     // LINK STATE
     bit up;
     bit own_init_sent;
-    int init_owed;
+    logic [9:0] init_answers [$];       // session numbers owed, oldest first
+    real init_answer_due [$];
+    real init_delay_ns;                  // wire delay of each INIT answer
+    int drop_inits;                      // INITs from the bridge lost on the wire
+    int stale_answers;
+    real reset_ns = -1.0e9;
     bit expect_init = 1'b1;
     int inits_received;
     real last_init_ns = -1.0;
@@ -28,6 +33,13 @@ package nbr_tb_host_pkg;
     real last_nak_ns = -1.0e9;
     int ignore_nak;
     real nak_times [$];
+    logic [9:0] wire_seq;
+    bit wire_seq_valid;
+    logic [9:0] delivered_ack = SEQ_NONE;
+    real delivered_ack_ns;
+    real host_nak_ns = -1.0e9;
+    real bridge_replay_ns = -1.0e9;
+    int bridge_replays;
     logic [7:0] credit [PORTS];
     logic [7:0] sent [PORTS];
     int max_limit [PORTS];
@@ -42,6 +54,10 @@ package nbr_tb_host_pkg;
     int idle_after;
     int read_pages_started [PORTS];
     int holdback [PORTS];
+    bit track_use [PORTS];               // the port's first flits are commands held behind a busy die
+    int track_sent [PORTS];
+    int track_done [PORTS];
+    int most_in_use;
 
     // RECEIVE STATE
     logic [9:0] expected;
@@ -178,8 +194,14 @@ package nbr_tb_host_pkg;
 
     // A link-group reset pin was asserted.
     function void link_reset_event();
-      if (session_known)
+      if (session_known) begin
         session = session + 10'd1;
+        bridge_rx.session = session;
+      end
+      up = 1'b0;
+      own_init_sent = 1'b0;
+      last_init_ns = -1.0;
+      reset_ns = $realtime;
       expect_init = 1'b1;
       tolerate_rx = 1'b1;
       bridge_rx.link_up = 1'b0;
@@ -203,6 +225,10 @@ package nbr_tb_host_pkg;
       held.delete();
       replay_index = -1;
       bridge_ack = SEQ_NONE;
+      wire_seq_valid = 1'b0;
+      delivered_ack = SEQ_NONE;
+      delivered_ack_ns = $realtime;
+      bridge_replay_ns = $realtime;
       copies.delete();
       last_acked = null;
       for (int p = 0; p < PORTS; p++) begin
@@ -210,6 +236,7 @@ package nbr_tb_host_pkg;
         sent[p] = '0;
         max_limit[p] = int'(registers.credit_limit[p]);
         holdback[p] = 0;
+        track_use[p] = 1'b0;
         for (int i = 0; i < outstanding[p].size(); i++) begin
           outstanding[p][i].aborted = 1'b1;
           if (outstanding[p][i].opcode != OP_READ)
@@ -251,9 +278,21 @@ package nbr_tb_host_pkg;
       end
       total = 0;
       for (int p = 0; p < PORTS; p++)
-        total += available_credit(p);
+        total += available_credit(p) + flits_surely_held(p);
+      if (total > most_in_use)
+        most_in_use = total;
       if (total > BUFFER_FLITS)
-        fail($sformatf("%0d credits granted in all, more than the buffer holds", total));
+        fail($sformatf("%0d credits granted and flits held in all, more than the buffer holds", total));
+    endfunction
+
+    // While a port's die is held busy, no command of the port completes, so at
+    // most its queue entries and one more of its flits can have left the buffer.
+    function int flits_surely_held(int port);
+      int count;
+      if (!track_use[port])
+        return 0;
+      count = track_sent[port] - track_done[port] - (QUEUE_ENTRIES + 1);
+      return count > 0 ? count : 0;
     endfunction
 
     function void free_held(logic [9:0] ack, real launch_ns);
@@ -321,6 +360,11 @@ package nbr_tb_host_pkg;
 
     // FLITS FROM THE BRIDGE
     function void handle_init(flit_t flit);
+      if (drop_inits > 0) begin
+        drop_inits--;
+        note($sformatf("losing INIT with session %0d on its way to the host", flit.seq));
+        return;
+      end
       if (flit.ack != SEQ_NONE || flit.nak)
         fail($sformatf("INIT with ack %0d and nak %0d", flit.ack, flit.nak));
       if (session_known && flit.seq != session)
@@ -348,7 +392,8 @@ package nbr_tb_host_pkg;
       inits_received++;
       tolerate_rx = 1'b0;
       restart_link(flit.credits);
-      init_owed++;
+      init_answers.push_back(flit.seq);
+      init_answer_due.push_back($realtime + init_delay_ns);
     endfunction
 
     function void deliver_data(flit_t flit);
@@ -390,6 +435,7 @@ package nbr_tb_host_pkg;
       end
       command = outstanding[port].pop_front();
       command.done = 1'b1;
+      track_done[port]++;
       if (flit.w1[127:120] != command.opcode || flit.w1[119:112] != command.tag || flit.w1[111] != command.die ||
           flit.w1[95:64] != command.row)
         fail($sformatf("STATUS w1 %h does not match %s", flit.w1, command.name()));
@@ -458,6 +504,28 @@ package nbr_tb_host_pkg;
         deliver_status(flit);
     endfunction
 
+    // The bridge may go back in its sequence only after a NAK from the host, or
+    // when its replay timer ran out: 2048 cycles since the host's ack last
+    // moved or the last replay started. Time at the host bounds both from below.
+    function void check_replay(logic [9:0] seq);
+      real quiet_ns;
+      if (wire_seq_valid && seq != wire_seq + 10'd1) begin
+        if (seq_compare(seq, wire_seq + 10'd1) != 1)
+          fail($sformatf("bridge seq %0d follows %0d", seq, wire_seq));
+        else begin
+          quiet_ns = $realtime - (delivered_ack_ns > bridge_replay_ns ? delivered_ack_ns : bridge_replay_ns);
+          if (host_nak_ns <= bridge_replay_ns && quiet_ns < 2000.0)
+            fail($sformatf("bridge replays from seq %0d with no NAK, %0.1f ns after the ack last moved", seq, quiet_ns));
+          bridge_replays++;
+          bridge_replay_ns = $realtime;
+        end
+      end
+      if (!wire_seq_valid && seq != 10'd0)
+        fail($sformatf("first bridge flit after INIT has seq %0d", seq));
+      wire_seq = seq;
+      wire_seq_valid = 1'b1;
+    endfunction
+
     function void receive_flit(flit_words_t words, real launch_ns);
       flit_t flit;
       flit = flit_unpack(words);
@@ -479,6 +547,12 @@ package nbr_tb_host_pkg;
       end
       if (flit.nak && flit.kind != FLIT_CONTROL)
         fail($sformatf("nak set on a %s flit", flit_kind_name(flit.kind)));
+      if (!up && !own_init_sent && $realtime - reset_ns < 8.0) begin
+        note($sformatf("%s flit cut short by the link reset", flit_kind_name(flit.kind)));
+        return;
+      end
+      if (is_sequenced(flit.kind))
+        check_replay(flit.seq);
       if (rx_drop > 0 && (flit.kind == FLIT_DATA || flit.kind == FLIT_STATUS)) begin
         rx_drop--;
         gap_expected = 1'b1;
@@ -600,6 +674,14 @@ package nbr_tb_host_pkg;
         note($sformatf("host sends %s seq %0d port %0d ack %0d nak %0d tag %02h index %0d%s", flit_kind_name(flit.kind),
                        flit.seq, flit.port, flit.ack, flit.nak, flit.tag, flit.index, corrupt ? " corrupted" : ""));
       outcome = bridge_rx.receive(flit, !corrupt);
+      if (!corrupt) begin
+        if (flit.nak)
+          host_nak_ns = $realtime;
+        if (flit.ack != delivered_ack) begin
+          delivered_ack = flit.ack;
+          delivered_ack_ns = $realtime;
+        end
+      end
       start_words(words, 4, item, flit.kind, !corrupt);
     endfunction
 
@@ -694,15 +776,22 @@ package nbr_tb_host_pkg;
       tx_item = null;
 
       // Link initialization answers
-      if (init_owed > 0) begin
-        init_owed--;
+      if (init_answers.size() > 0 && init_answer_due[0] <= $realtime) begin
         flit = flit_empty(FLIT_INIT);
-        flit.seq = session;
+        flit.seq = init_answers.pop_front();
+        void'(init_answer_due.pop_front());
         void'(bridge_rx.receive(flit, 1'b1));
         start_words(flit_pack(flit), 4, null, FLIT_INIT);
-        own_init_sent = 1'b1;
+        if (flit.seq == session)
+          own_init_sent = 1'b1;
+        else begin
+          stale_answers++;
+          note($sformatf("INIT answer with old session %0d on the link", flit.seq));
+        end
         return;
       end
+      if (injections.size() > 0 && injections[0] == STRAY_DROPPED && try_injection())
+        return;
       if (!up)
         return;
 
@@ -743,6 +832,7 @@ package nbr_tb_host_pkg;
         if (held.size() == 0)
           ack_moved_ns = $realtime;
         sent[port] = sent[port] + 8'd1;
+        track_sent[port]++;
         if (holdback[port] > 0)
           holdback[port]--;
         held.push_back(item);
@@ -785,6 +875,9 @@ package nbr_tb_host_pkg;
           sampled_item.starts_at_sample = flit_starts;
           if (sampled_item.command != null && sampled_item.flit.kind == FLIT_DATA)
             sampled_item.command.data_sample_ns[sampled_item.flit.index] = $realtime;
+          if (sampled_item.command != null && sampled_item.flit.kind == FLIT_COMMAND &&
+              sampled_item.command.command_sample_ns < 0.0)
+            sampled_item.command.command_sample_ns = $realtime;
           sampled_item = null;
         end
 

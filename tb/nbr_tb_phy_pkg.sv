@@ -105,6 +105,7 @@ package nbr_tb_phy_pkg;
       page_t page;
       op.confirmed = 1'b1;
       op.confirm_cycle = cycle;
+      op.confirm_ns = $realtime;
       ops[port].push_back(op);
       case (op.code)
         NAND_PROGRAM: begin
@@ -321,7 +322,7 @@ package nbr_tb_phy_pkg;
 
       // Busy time of each die
       for (int d = 0; d < 2; d++)
-        if (busy_left[d] > 0) begin
+        if (busy_left[d] > 1 || (busy_left[d] == 1 && !busy_hold[port])) begin
           busy_left[d]--;
           if (busy_left[d] == 0) begin
             rb_n[d] = 1'b1;

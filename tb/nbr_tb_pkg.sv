@@ -66,6 +66,7 @@ package nbr_tb_pkg;
   int busy_read [PORTS];
   int busy_erase [PORTS];
   int read_latency_max = 3;
+  bit busy_hold [PORTS];                 // a die stays busy while this is set
   bit stray_word [PORTS];
   bit phy_noise = 1'b1;
 
@@ -81,6 +82,7 @@ package nbr_tb_pkg;
     page_t data;
     bit confirmed;
     longint confirm_cycle;
+    real confirm_ns;
     int wb_gap;
     int requests;
     page_t served;
@@ -185,6 +187,9 @@ package nbr_tb_pkg;
     end
     return count;
   endfunction
+
+  // RECEIVE BUFFER
+  localparam int QUEUE_ENTRIES = 4;
 
   // ACK TURNAROUND
   real ack_turnaround_max = -1.0;

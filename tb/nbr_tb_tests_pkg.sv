@@ -351,6 +351,14 @@ package nbr_tb_tests_pkg;
       for (int k = 0; k < pages; k++)
         void'(issue(7, OP_READ, 1'(k % 2), 32'h0007_0000 + k));
       wait_commands(100000.0, "reads");
+
+      // Reads on two ports at a time, so that the link never holds back a port
+      for (int pair = 0; pair < PORTS / 2; pair++) begin
+        for (int k = 0; k < 2; k++)
+          for (int p = 2 * pair; p < 2 * pair + 2; p++)
+            void'(issue(p, OP_READ, 1'(k % 2), 32'h0001_0000 * p + k));
+        wait_commands(20000.0, "paired reads");
+      end
       measure = 1'b0;
 
       rx_pct = (rx_window_cycles > 0) ? 100.0 * real'(rx_busy_words) / real'(rx_window_cycles) : 0.0;
@@ -375,6 +383,12 @@ package nbr_tb_tests_pkg;
       $display("FIGURE link_rx_busy_pct %0.2f", rx_pct);
       $display("FIGURE link_tx_busy_pct %0.2f", tx_pct);
       $display("FIGURE port_word_pct %0.2f", port_pct);
+      if (rx_pct < 100.0)
+        fail($sformatf("link_rx_busy_pct %0.2f is below 100", rx_pct));
+      if (tx_pct < 100.0)
+        fail($sformatf("link_tx_busy_pct %0.2f is below 100", tx_pct));
+      if (port_pct < 100.0)
+        fail($sformatf("port_word_pct %0.2f is below 100", port_pct));
       final_checks(1'b1);
     endtask
 
@@ -936,6 +950,299 @@ package nbr_tb_tests_pkg;
       final_checks(1'b1);
     endtask
 
+
+    // RECEIVE BUFFER AT ITS LIMIT
+    // Holds a port's die busy and sends it four ERASEs for its queue, then
+    // the given flits, which stay in the buffer until the die is let go.
+    function void stall_port(int port, int erases, logic [31:0] row);
+      busy_hold[port] = 1'b1;
+      busy_erase[port] = 40;
+      host.track_use[port] = 1'b1;
+      host.track_sent[port] = 0;
+      host.track_done[port] = 0;
+      for (int k = 0; k < QUEUE_ENTRIES + erases; k++)
+        void'(issue(port, OP_ERASE, 0, row + k));
+    endfunction
+
+    function void release_port(int port);
+      host.track_use[port] = 1'b0;
+      busy_hold[port] = 1'b0;
+    endfunction
+
+    task wait_sent(int port, real timeout_ns);
+      real start;
+      start = $realtime;
+      while (host.pending[port].size() > 0 && $realtime - start < timeout_ns)
+        #(5.0);
+    endtask
+
+    function int credit_total();
+      int total;
+      total = 0;
+      for (int p = 0; p < PORTS; p++)
+        total += host.available_credit(p);
+      return total;
+    endfunction
+
+    task test_buffer();
+      nbr_command page [PORTS];
+      int order [$];
+      int ups;
+      nbr_command passing;
+
+      note("every port stalled with its share of the buffer full");
+      for (int p = 0; p < PORTS; p++) begin
+        if (p % 2 == 0)
+          stall_port(p, 16, 32'h0900_0000 + 32'h100 * p);
+        else begin
+          stall_port(p, 0, 32'h0900_0000 + 32'h100 * p);
+          page[p] = issue(p, OP_PROGRAM, 1, 32'h0900_0080 + 32'h100 * p);
+          void'(issue(p, OP_READ, 1, 32'h0900_0080 + 32'h100 * p));
+        end
+      end
+      #(1500.0);
+      for (int p = 0; p < PORTS; p++)
+        if (host.available_credit(p) != 0 || host.flits_surely_held(p) < 15)
+          fail($sformatf("port %0d has %0d credits left and %0d flits held", p, host.available_credit(p),
+                         host.flits_surely_held(p)));
+      note($sformatf("%0d flits known to be in the buffer", host.most_in_use));
+
+      note("limit of a stalled port to 0 and back to 16");
+      reg_write(port_register(2, REG_CREDIT_LIMIT), 32'd0);
+      #(200.0);
+      reg_write(port_register(2, REG_CREDIT_LIMIT), 32'd16);
+      #(200.0);
+
+      note("port 0 lowered, port 1 raised and drained");
+      reg_write(port_register(0, REG_CREDIT_LIMIT), 32'd0);
+      reg_write(port_register(1, REG_CREDIT_LIMIT), 32'd32);
+      for (int k = 0; k < 24; k++)
+        void'(issue(1, OP_ERASE, 0, 32'h0910_0000 + k));
+      release_port(1);
+      busy_erase[1] = 4;
+      #(1500.0);
+      if (host.available_credit(1) + host.flits_surely_held(0) > 32)
+        fail($sformatf("port 1 holds %0d credits while port 0 still fills its share", host.available_credit(1)));
+      reg_write(port_register(1, REG_CREDIT_LIMIT), 32'd16);
+      reg_write(port_register(0, REG_CREDIT_LIMIT), 32'd16);
+
+      note("ports let go in turn while the others refill");
+      for (int p = 0; p < PORTS; p++)
+        if (p != 1)
+          order.push_back(p);
+      order.shuffle();
+      foreach (order[i]) begin
+        release_port(order[i]);
+        busy_erase[order[i]] = 16;
+        #(120.0 + 0.1 * $urandom_range(600));
+        void'(issue(order[(i + 3) % order.size()], OP_ERASE, 1, 32'h0920_0000 + i));
+        void'(issue(order[(i + 5) % order.size()], OP_PROGRAM, 0, 32'h0920_0100 + i));
+      end
+      for (int p = PORTS - 1; p >= 0; p--)
+        void'(issue(p, OP_READ, 0, 32'h0920_0100 + p));
+      wait_quiet(20000.0, "buffer drained");
+
+      // Seven held ports fill all but the two last places. One flit passes
+      // through the first of them, then a held port's last credit and another
+      // flit arrive back to back, so both places are taken again.
+      note("buffer filled to its last places");
+      reg_write(port_register(7, REG_CREDIT_LIMIT), 32'd1);
+      reg_write(port_register(6, REG_CREDIT_LIMIT), 32'd19);
+      for (int p = 0; p < 6; p++)
+        reg_write(port_register(p, REG_CREDIT_LIMIT), 32'd18);
+      for (int k = 0; k < 16; k++)
+        void'(issue(7, OP_ERASE, 1, 32'h0941_0100 + k));
+      wait_quiet(5000.0, "limits for the last places");
+      for (int p = 0; p < 6; p++)
+        stall_port(p, 18, 32'h0940_0000 + 32'h100 * p);
+      stall_port(6, 0, 32'h0940_0600);
+      #(600.0);
+      for (int k = 0; k < 24 && host.available_credit(6) > 1; k++) begin
+        void'(issue(6, OP_ERASE, 0, 32'h0940_0610 + k));
+        #(60.0);
+      end
+      #(300.0);
+      if (host.available_credit(6) != 1 || host.available_credit(7) != 1)
+        fail($sformatf("ports 6 and 7 hold %0d and %0d credits, not one each", host.available_credit(6),
+                       host.available_credit(7)));
+      passing = issue(7, OP_ERASE, 0, 32'h0941_0000);
+      while (!passing.done)
+        #(5.0);
+      #(20.0);
+      void'(issue(6, OP_ERASE, 0, 32'h0940_0640));
+      #(12.0);
+      void'(issue(7, OP_ERASE, 1, 32'h0941_0001));
+      #(300.0);
+      for (int p = 0; p < 7; p++)
+        release_port(p);
+      wait_quiet(20000.0, "last places");
+      reg_write(port_register(6, REG_CREDIT_LIMIT), 32'd16);
+      for (int p = 0; p < 6; p++)
+        reg_write(port_register(p, REG_CREDIT_LIMIT), 32'd16);
+      reg_write(port_register(7, REG_CREDIT_LIMIT), 32'd16);
+
+      note("link reset with port 3's share full");
+      stall_port(3, 16, 32'h0930_0000);
+      wait_sent(3, 2000.0);
+      #(200.0);
+      if (host.available_credit(3) != 0)
+        fail($sformatf("port 3 kept %0d credits", host.available_credit(3)));
+      ups = host.link_ups;
+      pulse_reset(0, 2);
+      release_port(3);
+      wait_link_up(ups, 5000.0);
+      stall_port(3, 16, 32'h0931_0000);
+      for (int p = 0; p < PORTS; p++)
+        if (p != 3)
+          issue_pair(p, 70, 1'(p % 2));
+      #(1500.0);
+      release_port(3);
+      final_checks(1'b0);
+      note($sformatf("at most %0d flits in use in all", host.most_in_use));
+      if (host.most_in_use < 120)
+        fail("the buffer was never near full");
+    endtask
+
+    // LINK SESSIONS AND TIMING LOADS AROUND A RESET
+    // A TIMING write taken in the cycles around a link reset must still reach
+    // the next READ of the port.
+    task timing_across_reset(int port, int step);
+      axi_request request;
+      nbr_command command;
+      logic [31:0] value;
+      int ups;
+      value = timing_value(16'h0100, (step % 2 == 0) ? 60 : 20, 3);
+      void'(registers.write(port_register(port, REG_TIMING), value, 4'hF));
+      ups = host.link_ups;
+      fork
+        pulse_reset(step % 3 == 2 ? 3 : 0, 1);
+        begin
+          #(1.3 * step);
+          request = axi.post_write(port_register(port, REG_TIMING), value);
+          axi.wait_done(request);
+        end
+      join
+      if (request.lost || request.response !== RESP_OKAY)
+        fail($sformatf("TIMING write %0d around a link reset failed", step));
+      wait_link_up(ups, 5000.0);
+      command = issue(port, OP_READ, 0, 32'h0a00_0000 + step);
+      wait_quiet(5000.0, "timing after reset");
+      check_op_timing(command, value, $sformatf("TIMING write %0.1f ns into a link reset", 1.3 * step));
+    endtask
+
+    task test_sessions();
+      logic [31:0] data;
+      int ups;
+      int errors_before;
+      set_link_registers();
+
+      note("stale INIT answer across a rst_core_n pulse");
+      for (int p = 0; p < 4; p++)
+        issue_pair(p, 80, 0);
+      #(200.0);
+      host.init_delay_ns = 110.0;
+      ups = host.link_ups;
+      pulse_reset(0, 1);
+      wait_link_up(ups, 3000.0);
+      if (host.init_answers.size() != 1)
+        fail($sformatf("%0d INIT answers on the wire when the link came up, expected one", host.init_answers.size()));
+      for (int p = 0; p < 4; p++)
+        issue_pair(p, 81, 1);
+      host.drop_inits = 1;
+      ups = host.link_ups;
+      pulse_reset(0, 1);
+      wait_link_up(ups, 3000.0);
+      host.init_delay_ns = 0.0;
+      if (host.stale_answers != 1)
+        fail($sformatf("%0d stale INIT answers sent, expected one", host.stale_answers));
+      if (host.drop_inits != 0)
+        fail("no INIT was lost");
+      #(50.0);
+      check_counter(REG_PROTOCOL_ERRORS, 1, "PROTOCOL_ERRORS after the stale INIT");
+      for (int p = 0; p < PORTS; p++)
+        issue_pair(p, 82, 0);
+      wait_quiet(20000.0, "after the stale INIT");
+
+      note("TIMING writes swept across link resets");
+      for (int p = 0; p < PORTS; p++) begin
+        busy_read[p] = 0;
+        busy_erase[p] = 16;
+      end
+      for (int step = 0; step < 16; step++)
+        timing_across_reset(step % 4 == 3 ? 6 : 2, step);
+      final_checks(1'b0);
+    endtask
+
+    // PROGRAM CHUNKS
+    // PROGRAM A with its data, PROGRAM B without, then a READ that ends B
+    // with PROTOCOL; the READ is aimed at the end of A's data on the die port.
+    task test_chunks();
+      nbr_command first [PORTS];
+      nbr_command broken [PORTS];
+      nbr_command reads [PORTS];
+      nbr_command pages [PORTS][$];
+      phy_op op;
+      int ports [4];
+      real delay [PORTS];
+      real offset;
+      real slack;
+      ports = '{1, 3, 4, 6};
+      foreach (ports[i]) begin
+        delay[ports[i]] = 440.0;
+        busy_program[ports[i]] = 8;
+        reg_write(port_register(ports[i], REG_TIMING), timing_value(16'h0100, 8, 4));
+      end
+      for (int round = 0; round < 10; round++) begin
+        foreach (ports[i]) begin
+          first[ports[i]] = issue(ports[i], OP_PROGRAM, 0, 32'h0b00_0000 + 32'h100 * round + ports[i]);
+          broken[ports[i]] = make_command(ports[i], OP_PROGRAM, 1, 32'h0b10_0000 + 32'h100 * round + ports[i], 0);
+        end
+        fork
+          begin
+            foreach (ports[i]) begin
+              automatic int port = ports[i];
+              fork
+                begin
+                  while (first[port].data_sample_ns[PAGE_FLITS - 1] < 0.0)
+                    #(1.0);
+                  host.queue_command_flit(broken[port]);
+                  #(delay[port]);
+                  reads[port] = issue(port, OP_READ, 0, 32'h0b00_0000 + 32'h100 * round + port);
+                end
+              join_none
+            end
+            wait fork;
+          end
+        join
+        wait_quiet(10000.0, "chunk round");
+        foreach (ports[i]) begin
+          op = find_op(first[ports[i]]);
+          if (op == null || reads[ports[i]].command_sample_ns < 0.0)
+            continue;
+          offset = reads[ports[i]].command_sample_ns - op.confirm_ns;
+          note($sformatf("port %0d round %0d: READ reached the bridge %0.1f ns after the end of A's data",
+                         ports[i], round, offset));
+          delay[ports[i]] += -offset - 40.0 + 1.25 * (4 * round + i);
+        end
+      end
+
+      note("four PROGRAMs in the bridge at once on each port");
+      foreach (ports[i]) begin
+        reg_write(port_register(ports[i], REG_TIMING), timing_value(16'h0100, 8, 255));
+        for (int k = 0; k < 4; k++)
+          pages[ports[i]].push_back(issue(ports[i], OP_PROGRAM, 1'(k % 2), 32'h0b20_0000 + 32'h100 * k + ports[i]));
+        wait_quiet(20000.0, "four chunks");
+        op = find_op(pages[ports[i]][0]);
+        if (op == null)
+          continue;
+        slack = op.confirm_ns - pages[ports[i]][3].data_sample_ns[PAGE_FLITS - 1];
+        note($sformatf("port %0d: last page's data in %0.1f ns before the first page left its chunk", ports[i], slack));
+        if (slack < 0.0)
+          fail($sformatf("port %0d took the fourth PROGRAM's data only after the first PROGRAM ended", ports[i]));
+      end
+      final_checks(1'b1);
+    endtask
+
     task run(string name);
       test_name = name;
       for (int p = 0; p < PORTS; p++)
@@ -951,6 +1258,9 @@ package nbr_tb_tests_pkg;
         "resets_ctl": test_resets_ctl();
         "timing": test_timing();
         "protocol": test_protocol();
+        "buffer": test_buffer();
+        "sessions": test_sessions();
+        "chunks": test_chunks();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
