@@ -348,7 +348,10 @@ out sends no read requests and returns no DATA flits, only its STATUS.
 Read requests: dpN_read is high for one cycle for each word wanted. The PHY
 returns the words in order on dpN_in_data with dpN_in_valid high, any number
 of cycles later (at least one). The port raises dpN_read only while it has
-room for the word, so the PHY never has to wait. A word that arrives with no
+room for the word, so the PHY never has to wait. It has room for 12 words, so it
+sustains one read request per cycle while the PHY returns each word within
+six cycles of its request. With a longer return latency L the rate falls to
+about 12 / (6 + L) words per cycle. A word that arrives with no
 request outstanding is dropped. Read word j holds page bytes 4j to 4j+3, as
 for program data.
 
