@@ -13,7 +13,8 @@ FLOW_SDC    := constraints/nbr_flow.sdc $(FUNC_SDC)
 TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-bad \
-        model bench ci-function docs cts route eco finish flow-ci check-route signoff clean FORCE
+        model bench ci-function docs cts route eco finish place-image flow-ci check-route \
+        check-route-bad signoff clean FORCE
 
 all: place
 
@@ -96,10 +97,87 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 
 cts: $(BUILD)/cts.odb
 
-# LATER STAGES
-route finish signoff:
-	@echo "$@: this stage is not built yet"
-	@exit 1
+# ROUTING
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/cts.odb flow/route.tcl $(CORNER_COMMON) $(FLOW_SDC)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	BUILD_DIR=$(BUILD) $(TIMED) $(RUN_ROUTER) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/route.log; exit 1)
+	tail -1 $(BUILD)/logs/route.log
+	cat $(BUILD)/reports/route-corners.txt
+
+route: $(BUILD)/route.odb
+
+# ECO ON THE ROUTED DESIGN
+# A round with the flow's constraints, then one in shift mode.
+SHIFT_SDC := constraints/nbr_shift.sdc
+
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/route.odb flow/eco.tcl $(CORNER_COMMON) $(FLOW_SDC)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	BUILD_DIR=$(BUILD) ECO_FROM=route ECO_STAGE=eco ECO_SDC=constraints/nbr_flow.sdc \
+	  $(TIMED) $(RUN_ROUTER) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+	tail -1 $(BUILD)/logs/eco.log
+	cat $(BUILD)/reports/eco-changes.txt $(BUILD)/reports/eco-corners.txt
+
+$(BUILD)/eco_shift.sum: $(BUILD)/eco.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/eco.odb flow/eco.tcl $(CORNER_COMMON) $(SHIFT_SDC)
+
+$(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
+	BUILD_DIR=$(BUILD) ECO_FROM=eco ECO_STAGE=eco_shift ECO_SDC=$(SHIFT_SDC) \
+	  $(TIMED) $(RUN_ROUTER) flow/eco.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || (tail -20 $(BUILD)/logs/eco_shift.log; exit 1)
+	tail -1 $(BUILD)/logs/eco_shift.log
+	cat $(BUILD)/reports/eco_shift-changes.txt $(BUILD)/reports/eco_shift-corners.txt
+
+eco: $(BUILD)/eco_shift.odb
+
+# FILL, FINAL DATABASE, GDS AND PICTURE
+IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+$(BUILD)/final.sum: $(BUILD)/eco_shift.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/eco_shift.odb flow/finish.tcl flow/stream.py flow/image.tcl $(CORNER_COMMON) $(FLOW_SDC)
+
+$(BUILD)/final.gds: $(BUILD)/final.sum
+	BUILD_DIR=$(BUILD) $(TIMED) $(RUN_ROUTER) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/finish.log; exit 1)
+	tail -1 $(BUILD)/logs/finish.log
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(BUILD)/reports/layout.png IMAGE_WIDTH=1600 \
+	  $(IMAGE) flow/image.tcl > $(BUILD)/logs/image.log 2>&1 || (tail -20 $(BUILD)/logs/image.log; exit 1)
+	cat $(BUILD)/reports/final-corners.txt
+
+finish: $(BUILD)/final.gds
+
+$(BUILD)/reports/place.png: $(BUILD)/place.odb
+	IMAGE_DEF=$(BUILD)/place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_DENSITY=1 \
+	  $(IMAGE) flow/image.tcl > $(BUILD)/logs/image-place.log 2>&1 || (tail -20 $(BUILD)/logs/image-place.log; exit 1)
+
+place-image: $(BUILD)/reports/place.png
+
+# ROUTED DESIGN CHECKS
+# The routed database after both ECO rounds, each sign-off mode in a session of
+# its own. The bad case must fail on the rules that it breaks.
+check-route: $(BUILD)/eco_shift.odb | $(BUILD)/logs
+	@status=0; for mode in func shift; do \
+	  BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=$$mode CHECK_SDC=constraints/nbr_$$mode.sdc \
+	    $(RUN_ROUTER) scripts/check_route.tcl > $(BUILD)/logs/check-route-$$mode.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|  [^ ]|check_route|(setup|hold)/)" $(BUILD)/logs/check-route-$$mode.log; \
+	done; exit $$status
+
+check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs
+	BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=func CHECK_SDC=constraints/nbr_func.sdc \
+	  CHECK_CASE=tests/cases/route_bad.tcl $(RUN_ROUTER) scripts/check_route.tcl \
+	  > $(BUILD)/logs/check-route-bad.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|check_route)" $(BUILD)/logs/check-route-bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the bad case passed the check"; exit 1; fi
+
+# The flow at full size through detailed routing and the ECO rounds, for CI.
+flow-ci: check-route check-route-bad
+
+# SIGN-OFF
+signoff: $(BUILD)/final.gds
+	signoff run signoff/nbr.toml --out build/signoff-full
 
 clean:
 	rm -rf $(BUILD)

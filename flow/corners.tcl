@@ -1,6 +1,3 @@
-# Libraries and parasitics of the three corners, for the stages from the clock
-# tree on.
-
 proc corner_libraries {corner} {
   set token [string toupper $corner]
   lmap lib $::slow_libs { string map [list _SS_ _${token}_] $lib }

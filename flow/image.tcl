@@ -1,4 +1,3 @@
-# Picture of a saved layout, drawn by OpenROAD from its DEF.
 source [file join [file dirname [info script]] nbr config.tcl]
 
 read_lef $tech_lef
@@ -7,10 +6,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Supplies, fill and taps hide the cells at this size.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::fit
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+# Supplies hide everything else at this size. Cells are too small to draw, so
+# a placement is shown by its density.
+set options {{Nets/Power false} {Nets/Ground false} {Instances/Physical/* false}}
+if {[info exists ::env(IMAGE_DENSITY)]} {
+  lappend options {{Heat Maps/Placement Density} true}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$arguments $::env(IMAGE_PNG)

@@ -1,5 +1,6 @@
 include = "signoff/nbr.limits.toml"
 design = "design.json"
+patience = 2                           # 110,000 cells: the timing sessions alone take over 15 minutes
 
 [files]
 synth = "build/nbr/synth.v"

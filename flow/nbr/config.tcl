@@ -74,13 +74,37 @@ set setup_margin 0.0
 
 # CLOCK TREE
 set corners {ss tt ff}
-set clock_max_sink_slew 80          ;# ps at SS; sign-off holds clock pins to 60 ps at TT
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_master ICGx2_ASAP7_75t_SL
+set clock_max_slew 70               ;# ps at SS; sign-off holds clock pins to 60 ps at TT
 set clock_max_skew 40               ;# ps, leaving room for the SRAM advance
+set clock_buffer_distance 140       ;# um; shorter cut the trunk into slow stages
 set insertion_target 300            ;# ps at SS, every tree
-set insertion_tolerance 10          ;# ps
-set pad_buffer BUFx4_ASAP7_75t_R
+set insertion_tolerance 12          ;# ps, half a pad buffer
+set pad_buffer BUFx4_ASAP7_75t_SL
 set sram_clock_pin clk
-set trunk_levels 2                  ;# clock nets from each pin that take the trunk rule
+set sram_advance {0 20}             ;# ps ahead of the registers that drive the SRAM
 set small_tree 10                   ;# registers; a smaller clock gets one buffer by hand
 set hold_margin 10                  ;# ps, every corner
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set route_adjustment 0.25           ;# global route capacity held back on M2 to M7
+set route_iterations 64
+
+# ECO
+set port_buffer BUFx2_ASAP7_75t_R
+set sram_stage_buffer BUFx4_ASAP7_75t_SL
+set sram_stage_delay 20             ;# ps at SS for one stage
+
+# FINISH
+set fill_cells {}
+foreach vt $vts {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map $platform_dir/KLayout/asap7.lyt
