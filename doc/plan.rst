@@ -422,9 +422,9 @@ Every path between asynchronous clocks is bounded by ``set_max_delay
 -ignore_clock_latency`` of at most the source clock's period and cut for hold
 with ``set_false_path -hold``. The bound keeps the bits of one Gray count from
 arriving a source cycle apart, so the destination never sees two steps at
-once. A FIFO entry is written at least one source cycle before the pointer
-that publishes it moves, and is read two destination cycles after that, so the
-same bound covers the entries. The reset pins are asynchronous inputs and are
+once. A FIFO entry is written on the source edge that moves the Gray write
+pointer past it, and the reader sees that pointer only after its own two
+synchronizer flops, so the same bound covers the entries. The reset pins are asynchronous inputs and are
 bounded the same way, by one period of the clock that catches them.
 
 The RTL asserts at every Gray-coded source that its count moves at most one
