@@ -38,6 +38,14 @@ package nbr_tb_host_pkg;
     logic [9:0] delivered_ack = SEQ_NONE;
     real delivered_ack_ns;
     real host_nak_ns = -1.0e9;
+    bit nak_replay_due;                  // the host's last NAK still waits for its replay
+    logic [9:0] nak_replay_seq;
+    real nak_replay_sent_ns;
+    logic [9:0] nak_replays [$];         // seqs replayed after host NAKs, as checked
+
+    // A NAK replay follows the flit in progress, so 200 ns is ample. The bound
+    // stays far below the 2048-cycle replay timer, which would hide a lost NAK.
+    real nak_replay_ns = 200.0;
     real bridge_replay_ns = -1.0e9;
     int bridge_replays;
     logic [7:0] credit [PORTS];
@@ -69,6 +77,7 @@ package nbr_tb_host_pkg;
     bit nak_outstanding;
     real nak_sent_ns;
     int rx_drop;
+    int rx_drop_skip;                    // DATA and STATUS flits let through before the next drop
     bit lose_control;
     bit gap_expected;
     int duplicates_received;
@@ -208,6 +217,7 @@ package nbr_tb_host_pkg;
       bridge_rx.clear();
       words_since_reset = 0;
       counters_exact = 1'b1;
+      nak_replay_due = 1'b0;
     endfunction
 
     // LINK RESTART
@@ -229,6 +239,7 @@ package nbr_tb_host_pkg;
       delivered_ack = SEQ_NONE;
       delivered_ack_ns = $realtime;
       bridge_replay_ns = $realtime;
+      nak_replay_due = 1'b0;
       copies.delete();
       last_acked = null;
       for (int p = 0; p < PORTS; p++) begin
@@ -516,12 +527,19 @@ package nbr_tb_host_pkg;
           quiet_ns = $realtime - (delivered_ack_ns > bridge_replay_ns ? delivered_ack_ns : bridge_replay_ns);
           if (host_nak_ns <= bridge_replay_ns && quiet_ns < 2000.0)
             fail($sformatf("bridge replays from seq %0d with no NAK, %0.1f ns after the ack last moved", seq, quiet_ns));
+          if (nak_replay_due && seq != nak_replay_seq)
+            fail($sformatf("bridge replays from seq %0d after a NAK with ack %0d", seq, nak_replay_seq - 10'd1));
           bridge_replays++;
           bridge_replay_ns = $realtime;
         end
       end
       if (!wire_seq_valid && seq != 10'd0)
         fail($sformatf("first bridge flit after INIT has seq %0d", seq));
+      if (nak_replay_due && seq == nak_replay_seq) begin
+        nak_replay_due = 1'b0;
+        nak_replays.push_back(seq);
+        note($sformatf("seq %0d sent again %0.1f ns after the host's NAK", seq, $realtime - nak_replay_sent_ns));
+      end
       wire_seq = seq;
       wire_seq_valid = 1'b1;
     endfunction
@@ -553,7 +571,9 @@ package nbr_tb_host_pkg;
       end
       if (is_sequenced(flit.kind))
         check_replay(flit.seq);
-      if (rx_drop > 0 && (flit.kind == FLIT_DATA || flit.kind == FLIT_STATUS)) begin
+      if (rx_drop > 0 && rx_drop_skip > 0 && (flit.kind == FLIT_DATA || flit.kind == FLIT_STATUS))
+        rx_drop_skip--;
+      else if (rx_drop > 0 && (flit.kind == FLIT_DATA || flit.kind == FLIT_STATUS)) begin
         rx_drop--;
         gap_expected = 1'b1;
         note($sformatf("dropping bridge flit seq %0d as if its CRC were bad", flit.seq));
@@ -598,6 +618,10 @@ package nbr_tb_host_pkg;
       else
         reset_edges = 0;
       if (checks_on) begin
+        if (nak_replay_due && up && $realtime - nak_replay_sent_ns > nak_replay_ns) begin
+          fail($sformatf("seq %0d not sent again within %0.0f ns of the host's NAK", nak_replay_seq, nak_replay_ns));
+          nak_replay_due = 1'b0;
+        end
         if (reset_edges > 6 && valid)
           fail("htx_valid high while the framer is in reset");
         if (!valid && data != '0)
@@ -675,8 +699,14 @@ package nbr_tb_host_pkg;
                        flit.seq, flit.port, flit.ack, flit.nak, flit.tag, flit.index, corrupt ? " corrupted" : ""));
       outcome = bridge_rx.receive(flit, !corrupt);
       if (!corrupt) begin
-        if (flit.nak)
+        if (flit.nak) begin
           host_nak_ns = $realtime;
+          if (up) begin
+            nak_replay_due = 1'b1;
+            nak_replay_seq = flit.ack + 10'd1;
+            nak_replay_sent_ns = $realtime;
+          end
+        end
         if (flit.ack != delivered_ack) begin
           delivered_ack = flit.ack;
           delivered_ack_ns = $realtime;

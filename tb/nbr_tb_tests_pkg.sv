@@ -474,6 +474,19 @@ package nbr_tb_tests_pkg;
       if (host.rx_drop != 0)
         fail("no bridge flit was dropped");
 
+      // A second NAK at another ack must move the replay's start with it.
+      note("bridge DATA flit lost later in a page");
+      host.rx_drop = 1;
+      host.rx_drop_skip = 13;
+      void'(issue(5, OP_READ, 0, 32'h0300_0005));
+      wait_quiet(5000.0, "second host NAK");
+      if (host.rx_drop != 0)
+        fail("no second bridge flit was dropped");
+      if (host.nak_replays.size() < 2)
+        fail($sformatf("%0d replays checked after host NAKs, expected two", host.nak_replays.size()));
+      else if (host.nak_replays[0] == host.nak_replays[1])
+        fail($sformatf("both host NAKs asked for seq %0d", host.nak_replays[0]));
+
       note("NAK repeated without progress");
       count = host.nak_times.size();
       host.ignore_nak = 1;
@@ -939,6 +952,22 @@ package nbr_tb_tests_pkg;
       busy_read[0] = 16;
       busy_erase[0] = 16;
       reg_write(port_register(0, REG_TIMING), TIMING_RESET);
+
+      note("READ timeout on every port");
+      for (int p = 0; p < PORTS; p++) begin
+        reg_write(port_register(p, REG_TIMING), timing_value(1, 8, 4));
+        busy_read[p] = 400;
+      end
+      for (int p = 0; p < PORTS; p++)
+        void'(issue(p, OP_READ, 1'(p % 2), 32'h0800_0040 + p));
+      wait_commands(5000.0, "read timeouts");
+      for (int p = 0; p < PORTS; p++) begin
+        busy_read[p] = 16;
+        reg_write(port_register(p, REG_TIMING), TIMING_RESET);
+      end
+      for (int p = 0; p < PORTS; p++)
+        void'(issue(p, OP_READ, 1'(p % 2), 32'h0800_0040 + p));
+      wait_quiet(5000.0, "reads after the timeouts");
 
       note("read word from the PHY with no request");
       stray_word[4] = 1'b1;
