@@ -13,7 +13,7 @@ FLOW_SDC    := constraints/nbr_flow.sdc $(FUNC_SDC)
 TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-bad \
-        model bench ci-function docs cts route eco finish place-image flow-ci check-route \
+        model bench ci-function docs cts route eco finish place-image layout-image flow-ci check-route \
         check-route-bad signoff clean FORCE
 
 all: place
@@ -155,6 +155,12 @@ $(BUILD)/reports/place.png: $(BUILD)/place.odb
 
 place-image: $(BUILD)/reports/place.png
 
+# The routed layout for the documents, cut down to 1000 pixels and 64 colours.
+doc/layout.png: $(BUILD)/final.gds
+	/usr/bin/convert $(BUILD)/reports/layout.png -resize 1000x -colors 64 $@
+
+layout-image: doc/layout.png
+
 # ROUTED DESIGN CHECKS
 # The routed database after both ECO rounds, each sign-off mode in a session of
 # its own. The bad case must fail on the rules that it breaks.
@@ -162,7 +168,7 @@ check-route: $(BUILD)/eco_shift.odb | $(BUILD)/logs
 	@status=0; for mode in func shift; do \
 	  BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=$$mode CHECK_SDC=constraints/nbr_$$mode.sdc \
 	    $(RUN_ROUTER) scripts/check_route.tcl > $(BUILD)/logs/check-route-$$mode.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|  [^ ]|check_route|(setup|hold)/)" $(BUILD)/logs/check-route-$$mode.log; \
+	  grep -E "^(FAIL|  [^ ]|check_route|unconstrained|(setup|hold)/)" $(BUILD)/logs/check-route-$$mode.log; \
 	done; exit $$status
 
 check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs

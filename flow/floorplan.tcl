@@ -202,6 +202,18 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
 
+# pdngen ends the M2 of its V1 arrays 2 nm past the outer cuts, and the V2
+# array above takes it to exactly 5 nm, which the deck does not count as an
+# end cap. A signal via or a cell's own V1 then needs 30 nm to them (V1.S.3),
+# where the router keeps 18, so the M2 is carried further.
+foreach via [[block] getVias] {
+  if {[$via hasParams] && [[$via getTopLayer] getName] eq "M2"} {
+    set params [$via getViaParams]
+    $params setXTopEnclosure [dbu $v1_end_cap]
+    $via setViaParams $params
+  }
+}
+
 # REPORT
 set tap_cells 0
 set tap_total 0.0

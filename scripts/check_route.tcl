@@ -29,11 +29,49 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/$stage.spef
 }
 
+# UNCONSTRAINED ENDPOINTS
+# The timer lists an endpoint whose only bound is a set_max_delay, and an
+# input port that drives nothing, as unconstrained. The first counts as
+# constrained when a bounded setup path reaches it, and the second is no
+# endpoint when its net has no load.
+proc bounded {endpoint} {
+  foreach path_end [find_timing_paths -path_delay max -to $endpoint -group_path_count 1 -endpoint_path_count 1 -slack_max 1e9] {
+    if {[get_property $path_end slack] ne "INF"} { return 1 }
+  }
+  return 0
+}
+proc unloaded_input {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return 0 }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 0 }
+  }
+  return 1
+}
+
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> count]} {
-  fail "$count unconstrained endpoints in mode $mode"
-  foreach line [lrange [lsearch -all -inline -regexp [split $unconstrained \n] {^\s+\S}] 0 9] {
-    puts "  [string trim $line]"
+set endpoints {}
+set bounded_count 0
+set unloaded_count 0
+foreach line [lsearch -all -inline -regexp [split $unconstrained \n] {^\s+\S}] {
+  set name [string trim $line]
+  if {[unloaded_input $name]} {
+    incr unloaded_count
+  } elseif {[llength [set object [get_pins -quiet $name]]] && [bounded $object]} {
+    incr bounded_count
+  } elseif {[llength [set object [get_ports -quiet $name]]] && [bounded $object]} {
+    incr bounded_count
+  } else {
+    lappend endpoints $name
+  }
+}
+puts "unconstrained endpoints: [llength $endpoints], bounded only by set_max_delay $bounded_count, unloaded inputs $unloaded_count"
+if {[llength $endpoints]} {
+  fail "[llength $endpoints] unconstrained endpoints in mode $mode"
+  foreach name [lrange $endpoints 0 9] {
+    puts "  $name"
   }
 }
 

@@ -60,6 +60,7 @@ set m6_strap {0.288 0.096 5.4}
 set m7_strap {0.544 0.128 10.8}
 # V6 cuts are 32 nm: a 78 nm pitch keeps 46 nm between them.
 set v6_cut_pitch {0.078 0.078}
+set v1_end_cap 0.007                ;# M2 past the rail vias' outer cuts, um
 
 # PLACEMENT
 set place_density 0.70

@@ -2,7 +2,7 @@
 
 # A constraint that matches nothing, and an output left without its delay.
 set_false_path -from [get_ports no_such_port]
-unset_output_delay [get_ports dp0_read]
+unset_output_delay -clock [get_clocks clk_nand] [get_ports dp0_read]
 
 # More setup uncertainty than the core clock can carry.
 set_clock_uncertainty -setup 400 [get_clocks clk_core]
