@@ -71,7 +71,7 @@ check-floorplan-bad: $(BUILD)/place.odb | $(BUILD)/logs
 	  if [ $$status -eq 0 ]; then echo "the bad settings passed the check"; exit 1; fi
 
 ci-function:
-	signoff run signoff/nbr.toml --only lock,design,bench
+	signoff run signoff/nbr.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 docs: | $(BUILD)
 	mkdir -p $(BUILD)/docs
@@ -182,8 +182,19 @@ check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs
 flow-ci: check-route check-route-bad
 
 # SIGN-OFF
+# The whole sign-off, then the project's own checks. Both run even when the
+# first fails, and the target fails if either does. SIGNOFF_FLAGS = --record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.gds
-	signoff run signoff/nbr.toml --out build/signoff-full
+	@status=0; \
+	  signoff run signoff/nbr.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+include tools/equiv.mk
