@@ -10,7 +10,7 @@ router's count. Area is standard-cell area with taps, in um2, without the
 the records (``.rst``) say what each decisive run taught us.
 
 .. csv-table::
-   :header: Run, Stage, RTL, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, Area (um2), Record
+   :header: Run, Stage, Sources, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, Area (um2), Record
 
    synth-1, synthesis, before 335164f, , , , , , "19,775", synth-1.rst
    place-1, placement, before 335164f, "-3,557 (htx)", "-186,327", , , , , place-1.rst
@@ -19,6 +19,21 @@ the records (``.rst``) say what each decisive run taught us.
    synth-2, synthesis, 335164f, , , , , , "16,316",
    place-4, placement, 335164f, +23.5 (core), 0, , , , "19,945", place-3.rst
    sizing-1, synthesis, "335164f, 4 to 16 entries", , , , , , , sizing-1.rst
+   cts-1, clock tree, ca58c54, , , , , , , cts-1.rst
+   cts-4, clock tree, 7196adf, +29.8, 0, +10 (FF), , , , cts-1.rst
+   route-1, detailed route, 7196adf, +68.7, 0, +6.1 (FF), 57 edges (all with free tracks), 0, "18,465", cts-1.rst
+   route-2, detailed route, 7196adf, +67.8, 0, +1.8 (FF), 84 edges (all with free tracks), 0, "18,530",
+   eco-1, ECO, 7196adf, +20.3, 0, "+10.2 (FF, shift)", , 0, , eco-1.rst
+   finish-1, GDS, 49c92f9, +20.3, 0, +14.8 (FF), , 0, "19,063",
+   signoff-1, whole sign-off, 49c92f9, +34.4, 0, +14.5 (FF), , 781 (deck), "18,764", drc-1.rst
+   route-3, GDS, d9d90c6, +17.7, 0, "+10.2 (FF, shift)", , 0, "19,177", drc-1.rst
+   signoff-layout-1, "drc, lvs, routing, electrical", d9d90c6, , , , , 0 (deck), , drc-1.rst
+
+WNS and hold in the routed rows are from extracted parasitics, at SS for
+setup and at the worst corner for hold. The function checks of the sign-off
+(lock, design, bench, coverage, mutants) are in ``signoff-function-1.txt`` and
+``signoff-mutants-1.txt`` to ``signoff-mutants-3.txt``: mutants went from 24 to
+28 of 30, and from 16 to 18 of 20 in control logic, as the bench grew.
 
 Empty cells were not measured in that run.
 
