@@ -12,8 +12,7 @@ SRAM paths at 1.4 GHz, the three port budgets, the clock insertion estimate,
 the throughput table and the cell count against the sign-off machine.
 
 The bench runs named below pass in Verilator and in the simulator, and the
-Murphi runs pass under make model. Rows still marked planned are not covered
-yet.
+Murphi runs pass under make model.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +101,7 @@ yet.
        with its reason. The flow's own SDC leaves scan_en free.
      - Sign-off early check (sdc, constrained and exceptions) in both modes,
        which passes on the placed design and runs in CI. The same checks of
-       the whole sign-off (planned).
+       the whole sign-off (run signoff-2).
    * - R9
      - Setup uncertainty of 21.4 and 42.8 ps is below 3% of 714 and 1428 ps.
      - minor
@@ -124,8 +123,8 @@ yet.
        binary tree. The SRAM advance is at most 20 ps, and the rest of the
        SRAM hold takes about two buffers an input (near 3% of cell area).
        Skew is measured at SS, TT and FF over all sinks.
-     - Clock-tree script at three corners and hold-fix account, both run
-       on the routed design and not yet met (see runs).
+     - Clock-tree script at three corners and hold-fix account, both met on
+       the final layout (run own-checks-1).
    * - R12
      - Channels between paired SRAMs are about 16 um, about 12 um of rows
        after the default halo. The stock tap insertion leaves rows under 14 um
@@ -140,7 +139,7 @@ yet.
        deck's 45 nm, which shows only at sign-off.
      - minor
      - The cut pitch is set on that connection, macro grids included.
-     - Sign-off drc check (planned).
+     - Sign-off drc check (run signoff-2).
    * - S1
      - A link-side or core reset left port operations running on lost or
        duplicated program data. Flits acknowledged but still in the
@@ -167,8 +166,7 @@ yet.
      - The receive buffer is in the link group, so every link reset empties
        it and clears its pending credit steps. C[p] restarts from 0, and the
        absolute counts that INIT carries match an empty buffer.
-     - resets_link run with one port's share full at the reset (planned).
-       credits run.
+     - buffer run, a link reset with port 3's share full. credits run.
    * - S3
      - A clk_nand reset returned credits twice and left late program data
        with no owner. Credits of flits that had already left the buffer came
@@ -223,7 +221,7 @@ yet.
        pointers and toggles restart from zero on both sides.
      - resets_link, resets_nand and resets_ctl runs, one-cycle pulses in
        mid-traffic with an access in the first cycle after release.
-       Sign-off crossings check (planned).
+       Sign-off crossings check (run signoff-2).
    * - M1
      - Found by the Murphi link model. The bridge sent two INITs, the host
        answered the first and the link came up. A link reset followed while
@@ -236,8 +234,8 @@ yet.
        it. The link units send and accept no INIT until the new number has
        crossed.
      - Murphi link model (the run without the session number must fail).
-       A bench run with a stale host INIT across a rst_core_n pulse
-       (planned).
+       sessions run, a stale host INIT across a rst_core_n pulse with the
+       bridge's first new INIT lost.
    * - M2
      - Found by the Murphi link model. Port 0 is lowered while it still holds
        credit and port 1 is raised. Port 1's new credit arrives before port 0
@@ -247,8 +245,9 @@ yet.
      - A credit count rises only while the sum over ports of credit in use
        is below 128, and the RTL asserts that the sum never exceeds it.
      - Murphi link model (the run without the gate must fail). credits run
-       with limit writes in mid-traffic. A write of 0 then 16 to one port
-       while its flits are in the buffer (planned).
+       with limit writes in mid-traffic. buffer run, a write of 0 then 16 to
+       one port while its flits are in the buffer, and a lower on one port
+       followed by a raise on another.
    * - M3
      - Found by the Murphi port model. With three or more queue entries, an
        aborted PROGRAM's chunk and a finished PROGRAM's chunk were freed in
@@ -256,9 +255,9 @@ yet.
        next link reset.
      - serious
      - The port engine sends the two frees in separate cycles.
-     - Murphi port model (the run that frees both at once must fail). A
-       bench run with PROGRAM A and its data, PROGRAM B and a READ before B's
-       data, swept in timing (planned).
+     - Murphi port model (the run that frees both at once must fail). chunks
+       run, PROGRAM A and its data, PROGRAM B and a READ before B's data,
+       swept in timing, then four PROGRAMs to show every chunk still free.
    * - B1
      - Found by the bench run resets_ctl. After a one-cycle rst_ctl_n pulse
        the AXI readies stayed high for the two cycles before the synchronous

@@ -49,8 +49,9 @@ asynchronous and needs no relation.
 In scan shift, the chip muxes one 100 MHz test clock onto all five clock
 pins, holds scan_en at 1 and keeps every reset pin inactive.
 
-Insertion delay per clock, as the chip sees it at each pin: not yet measured
-(built to about 300 ps at SS, at most 380 ps).
+Insertion delay per clock, as the chip sees it at each pin, at most over the
+sinks of each tree at SS (run own-checks-1): clk_core 334.7 ps, clk_ctl
+337.9 ps, clk_hrx 339.2 ps, clk_htx 360.8 ps, clk_nand 317.5 ps.
 
 Resets
 ------
@@ -85,16 +86,17 @@ What the chip must provide
   states them (Sizes and margins, Port budgets).
 * The test clock mux, scan_en and the 16 scan chains' inputs and outputs.
 
-Figures that the chip needs from the block:
+Figures that the chip needs from the block, from runs signoff-2 and
+own-checks-1:
 
 ==========================================  =================
 Figure                                      Value
 ==========================================  =================
-Block area after the first floorplan        not yet measured
-Power at the workload, per supply           not yet measured
-Static IR drop (limit 3% per rail)          not yet measured
-Clock insertion delay per clock pin         not yet measured
-Scan chain lengths                          not yet measured
+Block area (die)                            559.818 x 143.370 um
+Power at the workload (TT)                  210.1 mW, 169.6 mW of it SRAM (estimate)
+Static IR drop (limit 3% per rail)          2.28% (estimate)
+Clock insertion delay per clock pin         at most 360.8 ps at SS (see Clocks)
+Scan chain lengths                          1,910 or 1,911 flops, 16 chains
 ==========================================  =================
 
 Hand-off views

@@ -197,8 +197,8 @@ An idle framer sends nothing (htx_valid low), so a flit that carries the ack
 can start in any cycle. The estimate leaves 4 ns. No stage may be added to
 this path without a new estimate.
 
-Measured worst case over random phases of clk_hrx and clk_htx: not yet
-measured.
+Measured worst case over random phases of clk_hrx and clk_htx: 8.86 ns in
+the ack run (run signoff-2), so the RTL is about 3 ns inside the estimate.
 
 Receive buffer and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,11 +784,12 @@ carries a NAK, the 512-cycle idle CONTROL is needed for progress after a lost
 CONTROL, a stray DATA flit always leaves the buffer and is dropped by its
 port, and a PROGRAM reaches the flash only once all its data has arrived.
 
-Each counterexample is to become a bench run: a host INIT on the wire across a
-rst_core_n pulse with the bridge's first new INIT lost, a CREDIT_LIMIT write
-of 0 then 16 to one port while its flits are still in the buffer and a lower
-on one port followed by a raise on another, and PROGRAM A with its data,
-PROGRAM B, and a READ before B's data, swept in timing.
+Each counterexample is a bench run: the sessions run puts a host INIT on the
+wire across a rst_core_n pulse with the bridge's first new INIT lost, the
+buffer run writes CREDIT_LIMIT 0 then 16 to one port while its flits are in
+the buffer and lowers one port before raising another, and the chunks run
+sends PROGRAM A with its data, PROGRAM B and a READ before B's data, swept in
+timing.
 
 Sign-off
 --------
@@ -803,22 +804,26 @@ is unknown after reset. Setup and hold are met in both modes, func and shift.
 ==========================================  ===========================  ======================  =================
 Target                                      Limit                        Checked by              Result
 ==========================================  ===========================  ======================  =================
-Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         not yet measured
-Hold at SS, TT and FF                       no negative slack            sign-off timing         not yet measured
-Host link in and out                        400 ps                       sign-off timing         not yet measured
-Die ports in and out                        750 ps                       sign-off timing         not yet measured
-AXI4-Lite in and out                        785 ps                       sign-off timing         not yet measured
-Hold buffers and delay cells                at most 6% of cell area      hold-fix account        not yet measured
-Insertion delay                             at most 380 ps               clock-tree script       not yet measured
-Skew, each tree and clk_core to clk_ctl     at most 60 ps                clock-tree script       not yet measured
-SLVT share                                  at most 28% of cells         project script             not yet measured
-Static IR drop                              at most 3% per rail          sign-off ir             not yet measured
-Utilization                                 62% at the start             floorplan check         not yet measured
-ACK turnaround (ack_turnaround_ns)          at most 16 ns                ack run                 not yet measured
-Link RX busy (link_rx_busy_pct)             at least 100                 workload run            not yet measured
-Link TX busy (link_tx_busy_pct)             at least 100                 workload run            not yet measured
-Port words (port_word_pct)                  at least 100                 workload run            not yet measured
+Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         +25.5 ps
+Hold at SS, TT and FF                       no negative slack            sign-off timing         +14.3 ps (FF)
+Host link in and out                        400 ps                       sign-off timing         met
+Die ports in and out                        750 ps                       sign-off timing         met
+AXI4-Lite in and out                        785 ps                       sign-off timing         met
+Hold buffers and delay cells                at most 6% of cell area      hold-fix account        5.60%
+Insertion delay                             at most 380 ps               clock-tree script       360.8 ps
+Skew, each tree and clk_core to clk_ctl     at most 60 ps                clock-tree script       44.6 ps
+SLVT share                                  at most 28% of cells         project script          3.45%
+Static IR drop                              at most 3% per rail          sign-off ir             2.28%
+Utilization                                 62% at the start             floorplan check         62.00%
+ACK turnaround (ack_turnaround_ns)          at most 16 ns                ack run                 8.86 ns
+Link RX busy (link_rx_busy_pct)             at least 100                 workload run            100
+Link TX busy (link_tx_busy_pct)             at least 100                 workload run            100
+Port words (port_word_pct)                  at least 100                 workload run            100
 ==========================================  ===========================  ======================  =================
+
+The results are from the whole sign-off run signoff-2 and the own checks of
+run own-checks-1, on the final layout. The IR figure and the SRAM paths rest
+on the SRAM's typical-only view and 4 mW each, so they are estimates.
 
 The workload run's figures are these:
 
