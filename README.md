@@ -115,3 +115,18 @@ content of its inputs changes. The test command for CI is `bash .ci/run`.
 - `doc/design_review.rst`: faults found in the plan, and what covers each.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
+
+## RTL freeze
+
+The RTL is frozen as of commit 66a2827, the last change to `rtl/`, with
+`QUEUE_ENTRIES` at 4. The frozen outline is:
+
+| Figure | Value |
+|---|---|
+| Die | 559.818 x 143.370 um (80,261 um2) |
+| Core | 555.498 x 139.050 um (77,242 um2) |
+| Utilization at the floorplan | 62.00%: standard cells 16,694 um2, taps 299 um2 and SRAMs 30,899 um2 of the scan-inserted netlist, over the core area |
+| Utilization of the final layout | 64.83% (after the clock trees, repair and hold buffers) |
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
