@@ -181,6 +181,43 @@ check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs
 # The flow at full size through detailed routing and the ECO rounds, for CI.
 flow-ci: check-route check-route-bad
 
+# HAND-OFF VIEWS
+# Each corner's timing view comes from a session of its own: with several
+# corners loaded, the fast view took the slow clock-to-output. The views read a
+# copy of the functional constraints without the input drivers, which the
+# model would add to every arc.
+VIEWS      := $(BUILD)/views
+VIEW_SDC   := $(BUILD)/nbr_func_views.sdc
+VIEW_FILES := nbr.lef nbr.v nbr.gds nbr_func.sdc nbr_shift.sdc pin_order.txt \
+              $(foreach corner,SS TT FF,nbr_$(corner).lib nbr_$(corner).spef)
+
+.PHONY: views
+
+$(BUILD)/views.sum: $(BUILD)/final.gds FORCE
+	@flow/stamp.sh $@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl scripts/pin_order.py \
+	  $(CORNER_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(VIEWS)/pin_order.txt: $(BUILD)/views.sum | $(BUILD)/logs
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	for corner in SS TT FF; do \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEW_SDC) \
+	    $(TIMED) $(RUN_ROUTER) flow/views.tcl > $(BUILD)/logs/views-$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views-$$corner.log; exit 1; }; \
+	  tail -1 $(BUILD)/logs/views-$$corner.log; \
+	done
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(BUILD)/final.gds $(VIEWS)/nbr.gds
+	python3 scripts/pin_order.py $(BUILD)/final.def -o $@
+	@status=0; for file in $(VIEW_FILES); do \
+	  if [ -s $(VIEWS)/$$file ]; then printf '%12d  %s\n' $$(stat -c %s $(VIEWS)/$$file) $$file; \
+	  else echo "missing or empty: $(VIEWS)/$$file"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then rm -f $@; fi; exit $$status
+
+views: $(VIEWS)/pin_order.txt
+
 # SIGN-OFF
 # The whole sign-off, then the project's own checks. Both run even when the
 # first fails, and the target fails if either does. SIGNOFF_FLAGS = --record
