@@ -99,6 +99,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make check-floorplan` | the floorplan and scan rules on the placed design, and their failing case |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
 | `make own-checks` | clock trees, hold-fix account, SLVT share, scan shift and four-state reset checks |
+| `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC, GDS and the pin order |
 | `make signoff` | the whole flow from a clean build, `signoff run signoff/nbr.toml`, and the own checks |
 | `make model` | the Murphi models of the link and the port engine (outside CI) |
 
