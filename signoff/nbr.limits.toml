@@ -108,3 +108,9 @@ min = 100
 [[goal]]
 figure = "bench_ack_turnaround_ns"
 max = 16
+
+# OUTLINE, FIXED AT RTL FREEZE: 559.818 x 143.370 um, sized to the package
+[[goal]]
+figure = "die_area_um2"
+min = 80260
+max = 80262
