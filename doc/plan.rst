@@ -551,8 +551,23 @@ Sum at 62%                                   about 74,000 um2
 Core at 4:1                                  544 x 136 um
 ===========================================  ====================
 
-The first synthesis replaces the cell estimate, and the outline is frozen
-with the RTL because the die is sized to the package.
+The outline was derived once, from the scan-inserted netlist of the frozen
+RTL, and is frozen with it because the die is sized to the package:
+
+===========================================  ====================
+Item                                         Area or size
+===========================================  ====================
+Standard cells after the scan swap           16,694 um2
+Tap cells (10,248)                           299 um2
+SRAMs                                        30,899 um2
+Sum at 62%                                   77,242 um2
+Core at about 4:1, on the row and site grid  555.498 x 139.050 um (515 rows)
+Die, 2.16 um margin on every side            559.818 x 143.370 um (80,261 um2)
+===========================================  ====================
+
+The flow sets these figures and no longer derives them, so a later netlist
+change moves the utilization and never the die. The floorplan rule check
+holds the placed design to the outline and the core.
 
 Regions
 ~~~~~~~

@@ -12,6 +12,9 @@ link_design $top
 set swapped [swap_scan_flops]
 
 # OUTLINE
+# The outline is frozen with the RTL, since the die is sized to the package.
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -24,34 +27,16 @@ foreach inst [[block] getInsts] {
   }
 }
 
-set site_width 0.054
-set row_height 0.27
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_master_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
-set sram [[ord::get_db] findMaster $sram_master]
-set sram_width [um [$sram getWidth]]
-set sram_height [um [$sram getHeight]]
-
-# Taps: end caps on both ends of every piece of row, where the SRAM pairs cut
-# the rows, and a checkerboard at the tap distance elsewhere.
-set pairs_count [expr {[llength [get_cells -hierarchical -filter "ref_name == $sram_master"]] / 2}]
-set estimate [expr {($cell_area + $macro_area) / $target_utilization}]
-set height [expr {sqrt($estimate / $core_aspect)}]
-set rows [expr {int($height / $row_height)}]
-set sram_share [expr {($sram_height + 2 * $macro_halo) / $height}]
-set taps_per_row [expr {$sram_share * 2 * ($pairs_count + 1) + (1 - $sram_share) * ($core_aspect * $height / (2.0 * $tap_distance) + 2)}]
-set tap_area [expr {$rows * $taps_per_row * $tap_master_area}]
-
-set core_area [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+set site_width 0.054
+set row_height 0.27
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
 
 # MACROS
 # Pairs stand in slots of equal width: the link SRAMs west, then one slot per
@@ -228,7 +213,7 @@ report_to floorplan.txt \
   [format "scan flops swapped     %d" $swapped] \
   [format "standard cell area     %.1f um2" $cell_area] \
   [format "macro area             %.1f um2" $macro_area] \
-  [format "tap cells              %d (%.1f um2, estimate %.1f)" $tap_cells $tap_total $tap_area] \
+  [format "tap cells              %d (%.1f um2)" $tap_cells $tap_total] \
   [format "core                   %.3f x %.3f um (%.1f um2)" $core_width $core_height [expr {$core_width * $core_height}]] \
   [format "die                    %.3f x %.3f um" $die_width $die_height] \
   [format "utilization            %.2f %%" $utilization] \

@@ -145,6 +145,19 @@ def check_utilization(report, design, masters, settings, label):
                  f"{100 * utilization:.2f}% of the core on the {label} (target {100 * target:.0f}% +/- 1)")
 
 
+def check_outline(report, design, settings):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    frozen = (number(settings, "die_width"), number(settings, "die_height"))
+    report.check(abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005, "outline",
+                 f"die {width:.3f} x {height:.3f} um (frozen {frozen[0]:.3f} x {frozen[1]:.3f})")
+    margin = number(settings, "core_margin")
+    core = core_box(design)
+    expected = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(core, expected)), "core",
+                 f"rows span {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {margin} um inside the die")
+
+
 def check_macros(report, design, masters, settings):
     halo = number(settings, "macro_halo")
     core = core_box(design)
@@ -403,6 +416,7 @@ def main():
         check_utilization(report, read_def(args.floorplan), masters, settings, "floorplan")
     else:
         check_utilization(report, design, masters, settings, "placed design")
+    check_outline(report, design, settings)
     macros = check_macros(report, design, masters, settings)
     check_taps(report, design, masters, settings)
     check_pins(report, design, settings, macros, masters)

@@ -32,9 +32,10 @@ set synth_effort medium
 
 # FLOORPLAN
 set sram_master fakeram_256x128
-set target_utilization 0.62
-set core_aspect 4.0                 ;# width over height
+set die_width 559.818               ;# outline frozen with the RTL, um
+set die_height 143.370
 set core_margin 2.16                ;# die edge to core, um
+set target_utilization 0.62         ;# at the floorplan, checked only
 set west_slots 3                    ;# link SRAM pairs west of the port slots
 set port_slots 8
 set sram_north_gap 12.0             ;# SRAM top edge below the core's north edge, um
