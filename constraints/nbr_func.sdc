@@ -79,7 +79,10 @@ set_false_path -hold -to [get_ports scan_out[*]]
 # CROSSINGS
 # Every pair below is asynchronous. Each crossing carries Gray counts, toggles
 # with held data or FIFO pointers with held entries, so it is bounded by the
-# source clock's period and has no hold check.
+# source clock's period and has no hold check. A FIFO entry is read two reader
+# cycles after the first synchronizer stage can catch its pointer, so where
+# two reader periods less the 60 ps skew limit are shorter than the source
+# period (nand to core), that is the bound.
 
 # hrx to core: receive FIFO write pointer and entries
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_hrx] -to [get_clocks clk_core]
@@ -126,7 +129,7 @@ set_max_delay -ignore_clock_latency 714 -from [get_clocks clk_core] -to [get_clo
 # core to nand: synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_nand]
 
-# nand to core: port FIFOs and load acknowledgments
-set_max_delay -ignore_clock_latency 1666 -from [get_clocks clk_nand] -to [get_clocks clk_core]
+# nand to core: port FIFOs and load acknowledgments, 2 x 714 - 60
+set_max_delay -ignore_clock_latency 1368 -from [get_clocks clk_nand] -to [get_clocks clk_core]
 # nand to core: synchronized, no hold relation
 set_false_path -hold -from [get_clocks clk_nand] -to [get_clocks clk_core]

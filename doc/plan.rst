@@ -410,22 +410,45 @@ hrx to ctl                  error counters                  five 16-bit Gray cou
 ctl to hrx and htx          session number, settle flag     10-bit Gray count, one step per link reset,     1428 ps
                                                             and a level
 core to nand, each port     operations, program data        ``nbr_async_fifo``                              714 ps
-nand to core, each port     completion codes, read data     ``nbr_async_fifo``                              1666 ps
+nand to core, each port     completion codes, read data     ``nbr_async_fifo``                              1368 ps
 core to nand and back       TIMING value of each port       value held, load toggle forward,                714 ps,
-                                                            acknowledgment toggle back                      1666 ps
+                                                            acknowledgment toggle back                      1368 ps
 ctl and core                register values, load request   synchronous, adjacent registers                 timed
                             and done, DATA_ERRORS
 reset pins                  rst_*_n into their domains      ``nbr_reset_sync`` (see Resets)                 1 period
 ==========================  ==============================  ==============================================  ========
 
 Every path between asynchronous clocks is bounded by ``set_max_delay
--ignore_clock_latency`` of at most the source clock's period and cut for hold
-with ``set_false_path -hold``. The bound keeps the bits of one Gray count from
-arriving a source cycle apart, so the destination never sees two steps at
-once. A FIFO entry is written on the source edge that moves the Gray write
-pointer past it, and the reader sees that pointer only after its own two
-synchronizer flops, so the same bound covers the entries. The reset pins are asynchronous inputs and are
-bounded the same way, by one period of the clock that catches them.
+-ignore_clock_latency`` and cut for hold with ``set_false_path -hold``. The
+bound keeps the bits of one Gray count from arriving a source cycle apart, so
+the destination never sees two steps at once. It is the source clock's period,
+unless the reader's margin for a FIFO entry is shorter.
+
+A FIFO entry is written on the source edge that moves the Gray write pointer
+past it. ``rdata`` is read combinationally once the second synchronizer flop
+shows the new pointer, so the entry is captured two reader periods after the
+first synchronizer flop can catch the pointer. When the pointer wire is short,
+that flop catches it on the first reader edge after the write, and the entry
+must settle by
+
+   t_entry <= 2 x T_read - t_skew - t_setup
+
+where t_skew is the reader tree's skew limit (60 ps) and t_setup is counted by
+the timer at the capturing flop. The bound of each pair is the lesser of the
+source period and 2 x T_read - 60 ps:
+
+==============  ===========  ===================  ========
+From, to        T_source     2 x T_read - 60 ps   Bound
+==============  ===========  ===================  ========
+hrx to core     1000 ps      1368 ps              1000 ps
+core to htx     714 ps       1940 ps              714 ps
+core to nand    714 ps       3272 ps              714 ps
+nand to core    1666 ps      1368 ps              1368 ps
+==============  ===========  ===================  ========
+
+Only nand to core is set by the reader, so its bound covers the Gray pointers
+and the load acknowledgments on that pair too. The reset pins are asynchronous
+inputs and are bounded by one period of the clock that catches them.
 
 The RTL asserts at every Gray-coded source that its count moves at most one
 step per source cycle, so every bench run checks it.
