@@ -737,6 +737,50 @@ Hold is repaired at SS, TT and FF in both modes with a small margin. The
 hold-fix account (buffer area added and final hold slack, per corner and
 mode) is made by script from the routed database.
 
+The account is made by script from the final routed database, with extracted
+parasitics, in one timer session for each corner and mode (SS, TT and FF, func
+and shift). A hold cell is any cell that hold repair named ``hold<N>`` and any
+delay cell (HB*) wherever it stands, port buffers resized by repair included.
+The SRAM clock delay stages are counted on their own line and not as hold
+cells.
+
+Each hold cell is followed forward through its chain of hold cells to the real
+sinks, and backward to the real driver, where a buffer behind an input port
+counts as the port. The first rule that fits gives its path class:
+
+* SRAM inputs: a sink is an SRAM pin.
+* Scan stitch hops: a sink is the SI pin of a scan flop, the D pin of a lockup
+  latch or a scan_out port, or the driver is a scan_in port.
+* Die-port, host and AXI inputs: the driver is an input port, or a sink is an
+  output port.
+* Paths between domains timed only in shift: func times no hold path through
+  the cell, or the least hold slack through the cell in shift is more than
+  0.5 ps below the least in func at the same corner.
+* Other functional paths: the rest.
+
+The shift-only test rests on the two modes sharing the trees, the derates and
+the 8 ps hold uncertainty. A path that both modes time therefore has one slack,
+and a lower slack in shift comes from a path that func cuts for hold. Because
+the test compares slacks, a cell near the limit can pass it at one corner and
+fail it at another, so such a cell takes its class from its binding corner.
+
+The binding corner and mode of a cell are those at which the hold slack
+through it is least in the final database. Equal slacks go to the faster
+corner and to func. Note that this is a proxy read with the cell in place. The
+repair works on all three corners at once and keeps no record of the
+violation that inserted a cell, so the account names the corner that needs the
+cell most, not the one that the repair saw. The round of a cell is the first
+stage database after which it stands as a hold cell in every later one (cts,
+route, eco or eco_shift). The first three rounds use the functional
+constraints with scan_en free, and eco_shift uses the shift constraints.
+
+The table gives hold cells and their area by round and binding corner, by path
+class, and by binding corner and mode beside the final hold WNS and TNS of
+each corner and mode, and the share of standard-cell area against the 6%
+limit. It is not written when an input is missing, when a line cannot be
+read, or when the cells of any breakdown do not add up to the hold cells of
+the database.
+
 Clock trees and cells
 ~~~~~~~~~~~~~~~~~~~~~
 

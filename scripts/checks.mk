@@ -8,12 +8,13 @@ HOLD_DB       ?= $(BUILD)/final.odb
 VT_DESIGN     ?= $(BUILD)/final.def
 SCAN_DEF      ?= $(BUILD)/final.def
 SCAN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
+HOLD_ROUNDS   ?= $(foreach stage,cts route eco eco_shift,$(BUILD)/$(stage).def)
 
-OWN_CHECKS = check-clock-tree check-hold check-vt check-scan check-reset-x
+OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions
 
-$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)): THREADS = 4
+$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions: THREADS = 4
 
 need = @for file in $(1); do test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
 
@@ -80,6 +81,40 @@ check-hold-bad:
 	if [ $$status -ne 0 ] && grep -q '^FAIL  hold and delay cells' $$log && grep -q '^FAIL  hold WNS' $$log; then \
 	  echo "bad hold limits: share and slack rows failed, as they must"; \
 	else echo "FAIL  the tight hold limits were not caught (exit $$status)"; exit 1; fi
+
+# HOLD CELLS BY PATH CLASS, ROUND AND CORNER
+# The shift session of a corner reads that corner's func classes, so func
+# runs first. The table reads the account rows of check-hold, which own-checks
+# runs first, and is written even when the account fails its limits.
+HOLD_CLASSES = $(CHECKS)/hold_classes
+HOLD_ROWS    = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/hold/$(corner)-$(mode).txt))
+HOLD_TABLE   = python3 scripts/hold_table.py --account $(CHECKS)/hold --rounds $(HOLD_ROUNDS) --database $(HOLD_DB)
+
+hold-class-sessions:
+	$(call need,$(HOLD_DB))
+	$(call fresh_spef,$(HOLD_DB))
+	@rm -rf $(HOLD_CLASSES) && mkdir -p $(HOLD_CLASSES); status=0; \
+	for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(call spef,$(HOLD_DB)) \
+	  CHECK_FUNC_CLASSES=$(HOLD_CLASSES)/$$corner-func.txt CHECK_REPORT=$(HOLD_CLASSES)/$$corner-$$mode.txt \
+	    $(TIMED) $(RUN_ROUTER) scripts/hold_classes.tcl > $(HOLD_CLASSES)/$$corner-$$mode.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|[A-Z][A-Z] (func|shift):)' $(HOLD_CLASSES)/$$corner-$$mode.log; \
+	  test -f $(HOLD_CLASSES)/$$corner-$$mode.txt || { tail -5 $(HOLD_CLASSES)/$$corner-$$mode.log; echo "FAIL  no hold classes at $$corner in $$mode"; status=1; }; \
+	done; done; exit $$status
+
+hold-classes: hold-classes-bad
+	$(call need,$(HOLD_ROUNDS) $(HOLD_ROWS))
+	$(HOLD_TABLE) --classes $(HOLD_CLASSES) --output $(CHECKS)/hold/classes.rst
+
+# A class file cut off in mid-line must stop the table.
+hold-classes-bad: hold-class-sessions
+	@rm -rf $(CHECKS)/hold_classes_bad && cp -r $(HOLD_CLASSES) $(CHECKS)/hold_classes_bad; \
+	cp tests/cases/hold_classes_cut.txt $(CHECKS)/hold_classes_bad/tt-shift.txt; \
+	$(HOLD_TABLE) --classes $(CHECKS)/hold_classes_bad > $(CHECKS)/hold_classes_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/hold_classes_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  .*tt-shift.txt: line [0-9]* cannot be parsed' $(CHECKS)/hold_classes_bad.log; then \
+	  echo "cut class file caught, as it must be"; \
+	else echo "FAIL  the cut class file was not caught (exit $$status)"; exit 1; fi
 
 # THRESHOLD SHARE
 check-vt: check-vt-bad
