@@ -414,8 +414,24 @@ Offset   Name               Type  Reset             Contents
 =======  =================  ====  ================  ============================================
 
 The counters wrap at 16 bits, are cleared by a link reset, and reach the
-register within 8 clk_ctl cycles of the event. A read taken while a link reset
-clears them may return any value.
+register within 8 clk_ctl cycles of the event. Each counter crosses into
+clk_ctl as a Gray code that moves one step at a time, except for the clear by
+a link reset, which can change several of its bits at once. A counter read
+whose address is taken (arvalid and arready high) in the 10 clk_ctl cycles
+after any link reset pin falls can therefore return a value v that is neither
+the count nor 0. Every 1 in the Gray code of v (v XOR v >> 1) is also a 1 in the
+Gray code of a count that the counter held in the last two clk_hrx cycles
+before the clear. Such a value is below the next power of two above that
+count: a count of 5 can read as any value from 0 to 7, and a count of 4 as 0,
+3, 4 or 7. A read taken before the pin falls returns the count, and one taken
+after those 10 cycles returns the errors counted since the clear.
+
+Software must not use a counter value read in that window. Where it cannot
+tell when a link reset pin falls, it keeps a counter value only if a
+LINK_STATUS read whose address is taken within 8 clk_ctl cycles after the
+counter's returns 1. A link reset clears the link-up bit together with the
+counters, and the link stays down for far longer than those 8 cycles (see
+`Link initialization`_).
 
 Port registers
 ~~~~~~~~~~~~~~

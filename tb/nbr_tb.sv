@@ -63,6 +63,8 @@ module nbr_tb;
     real value;
     if ($value$plusargs("period_ns=%f", value))
       core_period = value;
+    pin_periods[0] = core_period;
+    pin_periods[4] = 2.0 * core_period;
   end
 
   // clk_ctl is clk_core divided by two; both change in one step so that their
@@ -273,15 +275,26 @@ module nbr_tb;
     endcase
   endtask
 
-  function automatic string pin_name(int pin);
-    case (pin)
-      0: return "rst_core_n";
-      1: return "rst_hrx_n";
-      2: return "rst_htx_n";
-      3: return "rst_nand_n";
-      default: return "rst_ctl_n";
-    endcase
+  // clk_nand and clk_ctl repeat their relative phase every 7 clk_ctl cycles
+  // (9.996 ns). A pulse started at one such phase meets clk_core, clk_ctl and
+  // clk_nand the same way each time.
+  function automatic real ctl_phase();
+    real since;
+    since = $realtime - core_period / 2.0;
+    return since - 2.0 * core_period * $floor(since / (2.0 * core_period));
   endfunction
+
+  real aligned_phase = -1.0;
+
+  task automatic wait_aligned();
+    forever begin
+      @(posedge clk_nand);
+      if (aligned_phase < 0.0 && ctl_phase() > 0.2 && ctl_phase() < 1.2)
+        aligned_phase = ctl_phase();
+      if (aligned_phase >= 0.0 && ctl_phase() > aligned_phase - 0.002 && ctl_phase() < aligned_phase + 0.002)
+        return;
+    end
+  endtask
 
   // Pulses asked for by the test: low just after one rising edge of the pin's own
   // clock, high again just after the given number of further edges.
@@ -289,10 +302,17 @@ module nbr_tb;
     forever begin
       while (!reset_busy)
         #(0.5);
-      wait_edge(reset_pin);
+      if (reset_aligned)
+        wait_aligned();
+      else
+        wait_edge(reset_pin);
       #(0.1);
-      note($sformatf("%s low for %0d cycles", pin_name(reset_pin), reset_cycles));
+      if (reset_width_ns > 0.0)
+        note($sformatf("%s low for %0.3f ns", pin_name(reset_pin), reset_width_ns));
+      else
+        note($sformatf("%s low for %0d cycles", pin_name(reset_pin), reset_cycles));
       drive_reset(reset_pin, 1'b0);
+      reset_asserted_ns = $realtime;
       if (reset_pin == 4)
         host.ctl_reset_event();
       else begin
@@ -300,10 +320,15 @@ module nbr_tb;
         abort_flash_expectations();
         host.link_reset_event();
       end
-      repeat (reset_cycles)
-        wait_edge(reset_pin);
-      #(0.1);
+      if (reset_width_ns > 0.0)
+        #(reset_width_ns);
+      else begin
+        repeat (reset_cycles)
+          wait_edge(reset_pin);
+        #(0.1);
+      end
       drive_reset(reset_pin, 1'b1);
+      reset_released_ns = $realtime;
       reset_busy = 1'b0;
     end
   end

@@ -16,6 +16,7 @@ package nbr_tb_axi_pkg;
     logic [31:0] read_data = 'x;
     bit lost;
     bit done;
+    real earliest_ns = -1.0;             // a read starts so that its address is taken no earlier
     real taken_ns = -1.0;
     real response_ns = -1.0;
     real closed_ns = -1.0;
@@ -54,6 +55,8 @@ package nbr_tb_axi_pkg;
     int response_delay_max = 2;
     int wait_limit = 4000;
     bit trace;
+    real edge_ns = -1.0;
+    real period_ns = 1.428;
 
     function new();
       awaddr = '0;
@@ -92,6 +95,10 @@ package nbr_tb_axi_pkg;
     function void ctl_edge(logic rst_n, logic awready, logic wready, logic [1:0] bresp, logic bvalid,
                            logic arready, logic [31:0] rdata, logic [1:0] rresp, logic rvalid);
       bit in_reset;
+      bit read_start;
+      if (edge_ns > 0.0)
+        period_ns = $realtime - edge_ns;
+      edge_ns = $realtime;
       if (!rst_n) begin
         if (reset_edges == 0)
           edges_since_assertion = 0;
@@ -241,7 +248,10 @@ package nbr_tb_axi_pkg;
           end
         end
       end
-      if (read_phase == 0 && reads.size() > 0) begin
+      read_start = read_phase == 0 && reads.size() > 0;
+      if (read_start)
+        read_start = $realtime + period_ns > reads[0].earliest_ns - 0.001;
+      if (read_start) begin
         read_now = reads.pop_front();
         araddr = read_now.address;
         arvalid = 1'b1;

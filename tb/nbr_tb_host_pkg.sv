@@ -2,6 +2,14 @@ package nbr_tb_host_pkg;
   import nbr_model_pkg::*;
   import nbr_tb_pkg::*;
 
+  // Start of each bridge flit on htx, kept while a test asks for it.
+  typedef struct {
+    real start_ns;
+    logic [3:0] kind;
+    bit nak;
+    bit replayed;
+  } flit_record_t;
+
   class host_link;
 
     // LINK STATE
@@ -88,6 +96,10 @@ package nbr_tb_host_pkg;
     real last_flit_ns;
     real longest_flit_gap_ns;
     int flits_received;
+    bit log_flits = 1'b0;
+    flit_record_t flit_log [$];
+    real rx_start_ns = -1.0;
+    real corrupt_control_ns = -1.0;      // hrx edge that sent the last corrupted CONTROL
 
     // HTX MONITOR STATE
     int htx_idle_cycles;
@@ -597,6 +609,14 @@ package nbr_tb_host_pkg;
           fail($sformatf("first flit after INIT is %s, not CONTROL", flit_kind_name(flit.kind)));
         note("link up");
       end
+      if (log_flits) begin
+        flit_record_t record;
+        record.start_ns = rx_start_ns;
+        record.kind = flit.kind;
+        record.nak = flit.nak;
+        record.replayed = is_sequenced(flit.kind) && seq_compare(flit.seq, expected) == 1;
+        flit_log.push_back(record);
+      end
       take_credits(flit.credits, 1'b0);
       take_ack(flit.ack, flit.nak, launch_ns);
       case (flit.kind)
@@ -645,6 +665,7 @@ package nbr_tb_host_pkg;
               fail($sformatf("bridge word without marker outside a flit: %h", data));
           end else begin
             flit_starts++;
+            rx_start_ns = htx_edge_ns;
             rx_kind = data[111:108];
             if (up && last_flit_ns > 0.0 && htx_last_edge_ns - last_flit_ns > longest_flit_gap_ns)
               longest_flit_gap_ns = htx_last_edge_ns - last_flit_ns;
@@ -787,6 +808,7 @@ package nbr_tb_host_pkg;
         end
         CORRUPT_CONTROL: begin
           void'(injections.pop_front());
+          corrupt_control_ns = $realtime;
           send_flit(flit_empty(FLIT_CONTROL), null, 1'b1);
           return 1'b1;
         end

@@ -59,6 +59,21 @@ package nbr_tb_pkg;
   int reset_pin;
   int reset_cycles;
   bit reset_busy;
+  real reset_width_ns = 0.0;             // pulse length in ns when above 0, else reset_cycles
+  bit reset_aligned = 1'b0;              // pulse starts at one fixed phase of clk_nand against clk_ctl
+  real reset_asserted_ns = -1.0;
+  real reset_released_ns = -1.0;
+  real pin_periods [5] = '{0.714, 1.0, 1.0, NAND_PERIOD, 1.428};
+
+  function automatic string pin_name(int pin);
+    case (pin)
+      0: return "rst_core_n";
+      1: return "rst_hrx_n";
+      2: return "rst_htx_n";
+      3: return "rst_nand_n";
+      default: return "rst_ctl_n";
+    endcase
+  endfunction
 
   // FLASH PHY SETTINGS
   // Busy time in clk_nand cycles that each die holds rb_n low after a confirm command.

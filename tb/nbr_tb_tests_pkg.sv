@@ -533,8 +533,107 @@ package nbr_tb_tests_pkg;
       host.freeze_ack = 1'b0;
       wait_quiet(5000.0, "replay timer");
 
+      note("replay timer runs out with a CONTROL flit due");
+      replay_timer_first();
+
       host.noise = 1'b0;
       final_checks(1'b1);
+    endtask
+
+    // REPLAY TIMER AGAINST A DUE CONTROL FLIT
+    // First logged bridge flit of a kind, from an index on
+    task wait_logged(int after, bit nak, bit sequenced, output int index);
+      real start;
+      start = $realtime;
+      index = -1;
+      while (index < 0 && $realtime - start < 3000.0) begin
+        for (int i = after; i < host.flit_log.size(); i++)
+          if (host.flit_log[i].nak == nak && is_sequenced(host.flit_log[i].kind) == sequenced) begin
+            index = i;
+            break;
+          end
+        #(1.0);
+      end
+      if (index < 0)
+        fail($sformatf("no bridge flit with nak %0d, sequenced %0d, in %0.0f ns", nak, sequenced, $realtime - start));
+    endtask
+
+    // The bridge holds one flit and the host's ack stays put. Keep-alive CONTROL
+    // flits then follow at a fixed interval, and a NAK (from a corrupted host
+    // CONTROL, timed by the delay measured first) is placed so that the next
+    // keep-alive falls due in the cycle in which the replay timer runs out. No
+    // flit but the replay may start from that cycle on.
+    task replay_timer_first();
+      int nak_index;
+      int held_index;
+      int keepalive_index;
+      int replay_index;
+      real shift_ns;
+      real held_ns;
+      real interval_ns;
+      real nak_ns;
+      real due_ns;
+      wait_quiet(5000.0, "before the replay timer case");
+      while (host.ack_dirty)
+        #(1.0);
+      #(20.0);
+      host.flit_log.delete();
+      host.log_flits = 1'b1;
+      host.inject(CORRUPT_CONTROL);
+      wait_logged(0, 1'b1, 1'b0, nak_index);
+      if (nak_index < 0)
+        return;
+      shift_ns = host.flit_log[nak_index].start_ns - host.corrupt_control_ns;
+
+      host.frozen_ack = host.host_ack;
+      host.freeze_ack = 1'b1;
+      void'(issue(6, OP_ERASE, 0, 32'h0300_0036));
+      wait_logged(nak_index + 1, 1'b0, 1'b1, held_index);
+      if (held_index < 0)
+        return;
+      wait_logged(held_index + 1, 1'b0, 1'b0, keepalive_index);
+      if (keepalive_index < 0)
+        return;
+      held_ns = host.flit_log[held_index].start_ns;
+      interval_ns = host.flit_log[keepalive_index].start_ns - host.flit_log[keepalive_index - 1].start_ns;
+      due_ns = held_ns + 2048.0;
+      nak_ns = due_ns - interval_ns;
+      note($sformatf("held flit at %0.1f ns, keep-alive after %0.1f ns, NAK %0.1f ns after the CONTROL", held_ns,
+                     interval_ns, shift_ns));
+      if (interval_ns < 500.0 || interval_ns > 530.0) begin
+        fail($sformatf("keep-alive CONTROL %0.1f ns after the flit before it", interval_ns));
+        return;
+      end
+      if (nak_ns - shift_ns - 0.5 < $realtime) begin
+        fail("too late to place the NAK before the replay timer runs out");
+        return;
+      end
+      #(nak_ns - shift_ns - $realtime - 0.5);
+      host.inject(CORRUPT_CONTROL);
+      wait_logged(keepalive_index + 1, 1'b1, 1'b0, nak_index);
+      if (nak_index < 0)
+        return;
+      if (host.flit_log[nak_index].start_ns > nak_ns + 0.01 || host.flit_log[nak_index].start_ns < nak_ns - 0.01)
+        fail($sformatf("NAK at %0.3f ns, placed for %0.3f ns", host.flit_log[nak_index].start_ns, nak_ns));
+      replay_index = -1;
+      while (replay_index < 0 && $realtime < due_ns + 500.0) begin
+        for (int i = nak_index + 1; i < host.flit_log.size(); i++)
+          if (host.flit_log[i].replayed) begin
+            replay_index = i;
+            break;
+          end
+        #(1.0);
+      end
+      if (replay_index < 0)
+        fail("no replay after the replay timer ran out");
+      else
+        for (int i = nak_index + 1; i < replay_index; i++)
+          if (host.flit_log[i].start_ns > due_ns - 0.01)
+            fail($sformatf("%s flit started %0.1f ns after the held flit, ahead of the replay",
+                           flit_kind_name(host.flit_log[i].kind), host.flit_log[i].start_ns - held_ns));
+      host.freeze_ack = 1'b0;
+      host.log_flits = 1'b0;
+      wait_quiet(5000.0, "after the replay timer case");
     endtask
 
     // CREDITS
@@ -642,6 +741,237 @@ package nbr_tb_tests_pkg;
         reg_write(port_register(p, REG_TIMING), timing_value(16'h0100, 20 + p, 2 + p));
     endtask
 
+    // ERROR COUNTERS ACROSS A LINK RESET
+    // A counter read taken within COUNTER_WINDOW clk_ctl cycles after a link pin
+    // falls may return any value whose Gray code has no 1 outside the Gray code
+    // of the count before the reset. A LINK_STATUS read that returns 1 within
+    // STATUS_WINDOW cycles after a counter read vouches for the counter value.
+    localparam int COUNTER_WINDOW = 10;
+    localparam int STATUS_WINDOW = 8;
+    localparam real CTL_PERIOD = 1.428;
+
+    function bit gray_within(int value, int count);
+      int value_gray;
+      int count_gray;
+      value_gray = value ^ (value >> 1);
+      count_gray = count ^ (count >> 1);
+      return (value_gray & ~count_gray) == 0;
+    endfunction
+
+    function int model_count(int counter);
+      case (counter)
+        0: return host.bridge_rx.crc_errors;
+        1: return host.bridge_rx.sequence_errors;
+        2: return host.bridge_rx.duplicate_flits;
+        3: return host.bridge_rx.framing_errors;
+        default: return host.bridge_rx.protocol_errors;
+      endcase
+    endfunction
+
+    // Errors of every counted kind, a few of each
+    task count_link_errors(int round);
+      host.inject(CORRUPT_NEXT);
+      for (int p = 0; p < 4; p++)
+        void'(issue(p, OP_ERASE, 0, 32'h0510_0000 + 32'h100 * round + p));
+      wait_quiet(5000.0, "CRC error before the counter reads");
+      host.inject(SKIP_NEXT);
+      for (int p = 4; p < 8; p++)
+        void'(issue(p, OP_ERASE, 1, 32'h0510_0000 + 32'h100 * round + p));
+      wait_quiet(5000.0, "sequence gap before the counter reads");
+      host.inject(DUPLICATE, 3);
+      host.inject(CORRUPT_CONTROL, 2);
+      host.inject(STRAY_WORD, 5);
+      host.inject(BREAK_FLIT);
+      host.inject(BOGUS_TYPE, 2);
+      host.inject(BOGUS_STATUS);
+      host.inject(INIT_WHILE_UP, 2);
+      wait_quiet(5000.0, "errors before the counter reads");
+      #(50.0);
+    endtask
+
+    // Shared with the reader below. They are class members because a process
+    // forked from a task works on copies of the task's variables in the bench
+    // as built by Verilator, and a stop flag local to the task never reached it.
+    logic [15:0] counter_address [5] = '{REG_CRC_ERRORS, REG_SEQUENCE_ERRORS, REG_DUPLICATE_FLITS,
+                                         REG_FRAMING_ERRORS, REG_PROTOCOL_ERRORS};
+    axi_request counter_reads [$];
+    axi_request status_reads [$];
+    int counter_read_index [$];
+    axi_request first_after;
+    real pulse_start_ns;
+    real pulse_end_ns;
+    bit reader_stop;
+    bit reader_busy;
+
+    // Counter reads in turn, each followed by LINK_STATUS. In the pulse the
+    // LINK_STATUS reads are left out, and the counter read posted last before the
+    // release is held for the first clk_ctl edge after it. A read takes at most
+    // six clk_ctl cycles (8.6 ns), so one posted earlier ends in time.
+    task read_counters();
+      axi_request request;
+      axi_request status;
+      int counter;
+      counter = 0;
+      while (!reader_stop) begin
+        request = axi.post_read(counter_address[counter]);
+        if (pulse_start_ns >= 0.0 && first_after == null && $realtime > pulse_end_ns - 11.5) begin
+          request.earliest_ns = pulse_end_ns;
+          first_after = request;
+        end
+        axi.wait_done(request);
+        counter_reads.push_back(request);
+        counter_read_index.push_back(counter);
+        status = null;
+        if (pulse_start_ns < 0.0 || first_after != null) begin
+          status = axi.post_read(REG_LINK_STATUS);
+          axi.wait_done(status);
+        end
+        status_reads.push_back(status);
+        counter = (counter + 1) % 5;
+      end
+      reader_busy = 1'b0;
+    endtask
+
+    task counters_across_reset(int pin, int cycles, int round);
+      string names [5];
+      int counts [5];
+      axi_request request;
+      axi_request status;
+      real window_end_ns;
+      int counter;
+      int value;
+      int ups;
+      int resets;
+      int in_window;
+      names = '{"CRC_ERRORS", "SEQUENCE_ERRORS", "DUPLICATE_FLITS", "FRAMING_ERRORS", "PROTOCOL_ERRORS"};
+
+      count_link_errors(round);
+      check_link_counters();
+      for (int c = 0; c < 5; c++) begin
+        counts[c] = model_count(c);
+        if (counts[c] == 0)
+          fail($sformatf("%s still 0 before the reset", names[c]));
+      end
+
+      // Reads across the pulse
+      ups = host.link_ups;
+      counter_reads.delete();
+      status_reads.delete();
+      counter_read_index.delete();
+      first_after = null;
+      pulse_start_ns = -1.0;
+      pulse_end_ns = -1.0;
+      reader_stop = 1'b0;
+      reader_busy = 1'b1;
+      fork
+        read_counters();
+      join_none
+      #(60.0);
+      resets = link_resets;
+      fork
+        pulse_reset(pin, cycles);
+      join_none
+      while (link_resets == resets)
+        #(0.1);
+      pulse_end_ns = reset_asserted_ns + cycles * pin_periods[pin];
+      pulse_start_ns = reset_asserted_ns;
+      window_end_ns = pulse_start_ns + COUNTER_WINDOW * CTL_PERIOD;
+      while (reset_busy)
+        #(0.5);
+      if (reset_released_ns > pulse_end_ns + 0.001 || reset_released_ns < pulse_end_ns - 0.001)
+        fail($sformatf("%s released at %0.3f ns, expected %0.3f ns", pin_name(pin), reset_released_ns, pulse_end_ns));
+      #(100.0);
+      reader_stop = 1'b1;
+      while (reader_busy)
+        #(0.5);
+      wait_link_up(ups, 5000.0);
+
+      // Reads against the rule
+      if (first_after == null)
+        fail("no counter read timed for the first clk_ctl cycle after the pulse");
+      else if (first_after.taken_ns < pulse_end_ns || first_after.taken_ns >= pulse_end_ns + CTL_PERIOD)
+        fail($sformatf("counter read after the pulse taken at %0.3f ns, release at %0.3f ns", first_after.taken_ns,
+                       pulse_end_ns));
+      for (int i = 0; i < counter_reads.size(); i++) begin
+        request = counter_reads[i];
+        counter = counter_read_index[i];
+        value = int'(request.read_data[15:0]);
+        if (request.lost || request.response !== RESP_OKAY || request.read_data[31:16] !== 16'd0)
+          fail($sformatf("%s read at %0.3f ns answered %b with %08h", names[counter], request.taken_ns,
+                         request.response, request.read_data));
+        else if (request.taken_ns < pulse_start_ns) begin
+          if (value != counts[counter])
+            fail($sformatf("%s read %0d before the reset, count %0d", names[counter], value, counts[counter]));
+        end else if (request.taken_ns < window_end_ns) begin
+          if (!gray_within(value, counts[counter]) && value != model_count(counter))
+            fail($sformatf("%s read %0d at %0.3f ns, %0.3f ns into the reset, outside the Gray code of %0d",
+                           names[counter], value, request.taken_ns, request.taken_ns - pulse_start_ns,
+                           counts[counter]));
+        end else if (value != model_count(counter))
+          fail($sformatf("%s read %0d at %0.3f ns, %0.3f ns after the reset, count %0d", names[counter], value,
+                         request.taken_ns, request.taken_ns - pulse_start_ns, model_count(counter)));
+        status = status_reads[i];
+        if (status != null)
+          if (status.read_data[0] === 1'b1 && status.taken_ns - request.taken_ns < STATUS_WINDOW * CTL_PERIOD + 0.01)
+            if (value != counts[counter] && value != model_count(counter))
+              fail($sformatf("%s read %0d with the link up %0.3f ns later, count %0d", names[counter], value,
+                             status.taken_ns - request.taken_ns, counts[counter]));
+      end
+      in_window = 0;
+      foreach (counter_reads[i])
+        if (counter_reads[i].taken_ns >= pulse_start_ns && counter_reads[i].taken_ns < window_end_ns)
+          in_window++;
+      note($sformatf("%0d counter reads across a %s pulse, %0d in the window, one %0.3f ns after the release",
+                     counter_reads.size(), pin_name(pin), in_window,
+                     first_after == null ? -1.0 : first_after.taken_ns - pulse_end_ns));
+    endtask
+
+    // LINK PINS ALIKE
+    // Every link pin reaches every link domain through the same synchronizer, so
+    // pulses of one length at one clock phase release each domain in the same
+    // cycle whichever pin carries them. A TIMING write taken in the pulse is
+    // answered once the port's clk_nand side holds the value, which shows that
+    // domain's release at the pins.
+    task pins_alike();
+      real latency [4];
+      axi_request request;
+      logic [31:0] value;
+      int ups;
+      int resets;
+      reset_aligned = 1'b1;
+      reset_width_ns = 12.0;
+      for (int pin = 0; pin < 4; pin++) begin
+        wait_quiet(5000.0, "before an aligned pulse");
+        ups = host.link_ups;
+        resets = link_resets;
+        fork
+          pulse_reset(pin, 0);
+        join_none
+        while (link_resets == resets)
+          #(0.1);
+        value = timing_value(16'h0100, 24 + pin, 3 + pin);
+        void'(registers.write(port_register(5, REG_TIMING), value, 4'hF));
+        request = axi.post_write(port_register(5, REG_TIMING), value);
+        axi.wait_done(request);
+        while (reset_busy)
+          #(0.5);
+        latency[pin] = request.response_ns - reset_released_ns;
+        note($sformatf("TIMING write answered %0.3f ns after %s rose", latency[pin], pin_name(pin)));
+        if (request.lost || request.response !== RESP_OKAY)
+          fail($sformatf("TIMING write in a %s pulse answered %b", pin_name(pin), request.response));
+        else if (latency[pin] < 8.0 * NAND_PERIOD)
+          fail($sformatf("TIMING write answered %0.3f ns after %s rose, before clk_nand left reset", latency[pin],
+                         pin_name(pin)));
+        wait_link_up(ups, 5000.0);
+      end
+      reset_aligned = 1'b0;
+      reset_width_ns = 0.0;
+      for (int pin = 1; pin < 4; pin++)
+        if (latency[pin] > latency[0] + 0.001 || latency[pin] < latency[0] - 0.001)
+          fail($sformatf("TIMING write answered %0.3f ns after %s rose and %0.3f ns after %s", latency[pin],
+                         pin_name(pin), latency[0], pin_name(0)));
+    endtask
+
     task test_resets_link();
       set_link_registers();
       for (int pin = 0; pin < 3; pin++) begin
@@ -649,6 +979,9 @@ package nbr_tb_tests_pkg;
         link_reset_round(pin, 1, 1'b1, 10 * pin + 3);
         link_reset_round(pin, 1, 1'b0, 10 * pin + 6);
       end
+      counters_across_reset(1, 16, 1);
+      counters_across_reset(0, 24, 2);
+      pins_alike();
       final_checks(1'b0);
     endtask
 
