@@ -7,7 +7,7 @@ export THREADS FLOW_HOME
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/reports.tcl flow/nbr/config.tcl
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/reports.tcl flow/nbr/config.tcl tools/router_hooks.tcl
 FUNC_SDC    := constraints/nbr_func.sdc
 FLOW_SDC    := constraints/nbr_flow.sdc $(FUNC_SDC)
 TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
@@ -112,6 +112,7 @@ route: $(BUILD)/route.odb
 # ECO ON THE ROUTED DESIGN
 # A round with the flow's constraints, then one in shift mode.
 SHIFT_SDC := constraints/nbr_shift.sdc
+SHIFT_FLOW_SDC := constraints/nbr_shift_flow.sdc $(SHIFT_SDC)
 
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/route.odb flow/eco.tcl $(CORNER_COMMON) $(FLOW_SDC)
@@ -123,10 +124,10 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	cat $(BUILD)/reports/eco-changes.txt $(BUILD)/reports/eco-corners.txt
 
 $(BUILD)/eco_shift.sum: $(BUILD)/eco.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/eco.odb flow/eco.tcl $(CORNER_COMMON) $(SHIFT_SDC)
+	@flow/stamp.sh $@ $(BUILD)/eco.odb flow/eco.tcl $(CORNER_COMMON) $(SHIFT_FLOW_SDC)
 
 $(BUILD)/eco_shift.odb: $(BUILD)/eco_shift.sum
-	BUILD_DIR=$(BUILD) ECO_FROM=eco ECO_STAGE=eco_shift ECO_SDC=$(SHIFT_SDC) \
+	BUILD_DIR=$(BUILD) ECO_FROM=eco ECO_STAGE=eco_shift ECO_SDC=$(firstword $(SHIFT_FLOW_SDC)) \
 	  $(TIMED) $(RUN_ROUTER) flow/eco.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || (tail -20 $(BUILD)/logs/eco_shift.log; exit 1)
 	tail -1 $(BUILD)/logs/eco_shift.log
 	cat $(BUILD)/reports/eco_shift-changes.txt $(BUILD)/reports/eco_shift-corners.txt

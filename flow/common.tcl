@@ -1,6 +1,15 @@
 source [file join [file dirname [info script]] nbr config.tcl]
 
 set build_dir $::env(BUILD_DIR)
+
+# HOOKS
+# A router may give hold repair options of its own (see tools/).
+proc hold_repair_options {} {
+  return {}
+}
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+  source $::env(ROUTER_HOOKS)
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 

@@ -72,6 +72,11 @@ proc mean_arrival {pins} {
   expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0.0}
 }
 
+proc early_mean {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_min_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
 proc clock_pin {cell name} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin name] eq $name} { return $pin }
@@ -184,7 +189,7 @@ set chains {
   {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 }
 lassign $sram_advance least most
-set aim [expr {($least + $most) / 2.0}]
+set aim $sram_advance_aim
 set sram_report {}
 set sram_starts {}
 set sram_index 0
@@ -226,12 +231,16 @@ dict for {name root} $srams {
       place_chain $chain $from $to
       [$inst findITerm $sram_clock_pin] connect $net
       estimate_parasitics -placement
-      set advance [expr {$registers - [mean_arrival [list [clock_pin $cell $sram_clock_pin]]]}]
-      set miss [expr {abs($advance - $aim)}]
+      set sram_pin [clock_pin $cell $sram_clock_pin]
+      set advance [expr {$registers - [mean_arrival [list $sram_pin]]}]
+      set early_advance [expr {[early_mean $starts] - [get_property $sram_pin arrival_min_rise]}]
+      set miss [expr {abs($advance - $aim) + abs($early_advance - $aim)}]
+      if {max($advance, $early_advance) > $most} { set miss [expr {$miss + 1000}] }
       if {$miss < $chosen_miss} {
         set chosen [list $feed $from $masters]
         set chosen_miss $miss
         set chosen_advance $advance
+        set chosen_early $early_advance
       }
       [$inst findITerm $sram_clock_pin] disconnect
       remove_chain $chain
@@ -242,8 +251,8 @@ dict for {name root} $srams {
   lassign [build_chain $chain_name $feed $masters] chain net
   place_chain $chain $from $to
   [$inst findITerm $sram_clock_pin] connect $net
-  lappend sram_report [format "%-45s feed %-32s registers %4d  advance %5.1f ps  chain %s" \
-    $name [$feed getName] [llength $starts] $chosen_advance $masters]
+  lappend sram_report [format "%-45s feed %-32s registers %4d  advance SS %5.1f FF %5.1f ps  chain %s" \
+    $name [$feed getName] [llength $starts] $chosen_advance $chosen_early $masters]
 }
 report_to cts-srams.txt {*}$sram_report
 global_connect
@@ -296,7 +305,7 @@ detailed_placement
 estimate_parasitics -placement
 set before [instance_names]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated {*}[hold_repair_options]
 set_dont_use $dont_use
 detailed_placement
 file delete $report_dir/cts-hold.txt

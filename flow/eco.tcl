@@ -39,11 +39,40 @@ global_route -start_incremental
 
 # SRAM CLOCKS
 # Long SRAM clock wires come out faster on their routed layers than the tree's
-# estimate. Where an SRAM is now clocked too far ahead of its registers, delay
-# stages go in front of its clock pin.
+# estimate. Where an SRAM is now clocked too far ahead of its registers, the
+# last two buffers of its clock chain are resized or given another Vt, which
+# moves the SRAM clock in steps of a few ps. A whole stage takes 25 to 40 ps
+# and would overshoot the window, leaving the SRAM's inputs to hold repair.
+proc early_mean {pins} {
+  set times [lmap pin $pins { get_property $pin arrival_min_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc sram_advances {clock_pin starts} {
+  list [expr {[mean_arrival $starts] - [get_property $clock_pin arrival_max_rise]}] \
+    [expr {[early_mean $starts] - [get_property $clock_pin arrival_min_rise]}]
+}
+
+proc advance_miss {advances clock_pin} {
+  lassign $::sram_advance least most
+  set miss 0.0
+  foreach advance $advances {
+    set miss [expr {$miss + abs($advance - $::sram_advance_aim)}]
+    if {$advance > $most - $::sram_trim_guard || $advance < $least} { set miss [expr {$miss + 1000}] }
+  }
+  if {[get_property $clock_pin slew_max] > $::sram_trim_slew} { set miss [expr {$miss + 1000}] }
+  return $miss
+}
+
+proc chain_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
 lassign $sram_advance least most
-set aim [expr {($least + $most) / 2.0}]
-set stages_added 0
+set trims 0
 set sram_lines {}
 foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {
   set clock_pin ""
@@ -56,20 +85,45 @@ foreach cell [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     set driver [[block] findInst [get_full_name [get_property $start instance]]]
     if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} { lappend starts $start }
   }
-  set advance [expr {[mean_arrival $starts] - [get_property $clock_pin arrival_max_rise]}]
-  set stages [expr {max(0, round(($advance - $aim) / $sram_stage_delay))}]
   set inst [[block] findInst [get_full_name $cell]]
-  set box [[$inst findITerm $sram_clock_pin] getBBox]
-  set location [list [um [$box xMin]] [um [$box yMin]]]
-  for {set count 0} {$count < $stages} {incr count} {
-    insert_buffer -buffer_cell $sram_stage_buffer -load_pins [list $clock_pin] \
-      -location $location -buffer_name sram_delay
-    incr stages_added
+  set advance_before [sram_advances $clock_pin $starts]
+  set action "kept"
+  if {max([lindex $advance_before 0], [lindex $advance_before 1]) > $most} {
+    set last [chain_driver [[$inst findITerm $sram_clock_pin] getNet]]
+    set buffers [list $last]
+    set previous [chain_driver [[$last findITerm A] getNet]]
+    if {$previous ne "NULL" && [string match sram_clock_* [$previous getName]]} { lappend buffers $previous }
+    set originals [lmap buffer $buffers { [$buffer getMaster] getName }]
+    foreach buffer $buffers { $buffer setDoNotTouch 0 }
+
+    # One buffer at a time, the last one first, twice over
+    set best $originals
+    set best_miss [advance_miss $advance_before $clock_pin]
+    foreach index [lrange {0 1 0} 0 [expr {[llength $buffers] == 2 ? 2 : 0}]] {
+      set buffer [lindex $buffers $index]
+      foreach master $sram_trim_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set miss [advance_miss [sram_advances $clock_pin $starts] $clock_pin]
+        if {$miss < $best_miss} {
+          set best_miss $miss
+          set best [lreplace $best $index $index $master]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best $index]]
+    }
+    foreach buffer $buffers master $best { $buffer swapMaster [[ord::get_db] findMaster $master] }
+    foreach buffer $buffers { $buffer setDoNotTouch 1 }
+    if {$best ne $originals} {
+      incr trims
+      set action "chain end $originals to $best"
+    } else {
+      set action "no resize lands inside the window"
+    }
   }
-  lappend sram_lines [format "%-45s advance %6.1f ps at SS, %d delay stages" [get_full_name $cell] $advance $stages]
+  lappend sram_lines [format "%-45s advance SS %6.1f FF %6.1f ps, then SS %6.1f FF %6.1f ps, %s" [get_full_name $cell] \
+    {*}$advance_before {*}[sram_advances $clock_pin $starts] $action]
 }
 report_to $stage-srams.txt {*}$sram_lines
-set_dont_touch [get_cells -quiet sram_delay*]
 
 # PORT BUFFERS
 # Repairs can take out an input's buffer. Every input that meets logic gets
@@ -94,7 +148,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [instance_names]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set_dont_use $dont_use
 detailed_placement
 file delete $report_dir/$stage-hold.txt
@@ -120,7 +174,7 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/$stage-drc.rpt -droute_end_iter $route_iterations
 check_placement
 report_to $stage-changes.txt \
-  [format "SRAM delay stages       %d" $stages_added] \
+  [format "SRAM chains resized     %d" $trims] \
   [format "cells added             %d" [expr {[dict size $after] - [dict size $before]}]] \
   [format "nets routed again       %d" [dict size $touched]]
 

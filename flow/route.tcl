@@ -20,7 +20,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated {*}[hold_repair_options]
 set_dont_use $dont_use
 detailed_placement
 global_route -end_incremental

@@ -87,8 +87,10 @@ set insertion_tolerance 12          ;# ps, half a pad buffer
 set pad_buffer BUFx4_ASAP7_75t_SL
 set sram_clock_pin clk
 set sram_advance {0 20}             ;# ps ahead of the registers that drive the SRAM
+set sram_advance_aim 15             ;# ps at SS late and FF early; more advance is less SRAM input hold
 set small_tree 10                   ;# registers; a smaller clock gets one buffer by hand
-set hold_margin 10                  ;# ps, every corner
+set hold_margin_estimated 0         ;# ps, tree and global-route rounds
+set hold_margin 5                   ;# ps, every corner, in the rounds on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
@@ -97,8 +99,12 @@ set route_iterations 64
 
 # ECO
 set port_buffer BUFx2_ASAP7_75t_R
-set sram_stage_buffer BUFx4_ASAP7_75t_SL
-set sram_stage_delay 20             ;# ps at SS for one stage
+set sram_trim_guard 2               ;# ps kept inside the advance window by the trim
+set sram_trim_slew 75               ;# ps at SS, about 57 ps at TT against sign-off's 60
+set sram_trim_cells {}
+foreach vt {SL L R} {
+  foreach size {2 3 4 4f 5 6f 8 10 12f 16f} { lappend sram_trim_cells BUFx${size}_ASAP7_75t_$vt }
+}
 
 # FINISH
 set fill_cells {}
