@@ -183,34 +183,50 @@ check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs
 flow-ci: check-route check-route-bad
 
 # HAND-OFF VIEWS
-# Each corner's timing view comes from a session of its own: with several
-# corners loaded, the fast view took the slow clock-to-output. The views read a
-# copy of the functional constraints without the input drivers, which the
-# model would add to every arc.
-VIEWS      := $(BUILD)/views
-VIEW_SDC   := $(BUILD)/nbr_func_views.sdc
-VIEW_FILES := nbr.lef nbr.v nbr.gds nbr_func.sdc nbr_shift.sdc pin_order.txt \
-              $(foreach corner,SS TT FF,nbr_$(corner).lib nbr_$(corner).spef)
+# One session a mode, with all three corners, writes the stand-alone
+# constraints and the arrival table, and the functional one also the abstract,
+# the netlist and the one SPEF. Each corner's timing view comes from a session
+# of its own: with several corners loaded, the fast view took the slow
+# clock-to-output. The timing views read the stand-alone functional
+# constraints without the input drivers, which the model would add to every
+# arc.
+VIEWS        := $(BUILD)/views
+VIEW_SDC     := $(BUILD)/nbr_func_views.sdc
+VIEW_TEXT    := nbr.lef nbr_SS.lib nbr_TT.lib nbr_FF.lib nbr_func.sdc nbr_shift.sdc nbr_black_box.v \
+                pin_order.txt pin_order.rst arrivals_func.rst arrivals_shift.rst
+VIEW_FILES   := $(VIEW_TEXT) nbr.v nbr.spef nbr.gds
+VIEW_SCRIPTS := flow/views.tcl scripts/views_mode.tcl scripts/views_ports.tcl scripts/pin_order.py scripts/black_box.py
 
-.PHONY: views
+.PHONY: views views-pins-bad views-copy views-doc views-load
+
+# Two builds of the views must compare equal, so their sessions keep one
+# thread count.
+$(VIEWS)/pin_order.txt views-load: THREADS = 4
 
 $(BUILD)/views.sum: $(BUILD)/final.gds FORCE
-	@flow/stamp.sh $@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds flow/views.tcl scripts/pin_order.py \
+	@flow/stamp.sh $@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds $(VIEW_SCRIPTS) rtl/nbr.sv \
 	  $(CORNER_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(VIEWS)/pin_order.txt: $(BUILD)/views.sum | $(BUILD)/logs
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	mkdir -p $(VIEWS) $(BUILD)/reports
+	for mode in func shift; do \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode \
+	    $(TIMED) $(RUN_ROUTER) scripts/views_mode.tcl > $(BUILD)/logs/views-$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views-$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/logs/views-$$mode.log; \
+	done
+	grep -v '^ *set_driving_cell' $(VIEWS)/nbr_func.sdc > $(VIEW_SDC)
 	for corner in SS TT FF; do \
 	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEW_SDC) \
 	    $(TIMED) $(RUN_ROUTER) flow/views.tcl > $(BUILD)/logs/views-$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views-$$corner.log; exit 1; }; \
 	  tail -1 $(BUILD)/logs/views-$$corner.log; \
 	done
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
 	cp $(BUILD)/final.gds $(VIEWS)/nbr.gds
-	python3 scripts/pin_order.py $(BUILD)/final.def -o $@
+	python3 scripts/black_box.py $(VIEWS)/nbr.v --rtl rtl/nbr.sv -o $(VIEWS)/nbr_black_box.v
+	python3 scripts/pin_order.py $(BUILD)/final.def -o $@ --rst $(VIEWS)/pin_order.rst --lef $(VIEWS)/nbr.lef \
+	  || { rm -f $@; exit 1; }
 	@status=0; for file in $(VIEW_FILES); do \
 	  if [ -s $(VIEWS)/$$file ]; then printf '%12d  %s\n' $$(stat -c %s $(VIEWS)/$$file) $$file; \
 	  else echo "missing or empty: $(VIEWS)/$$file"; status=1; fi; \
@@ -219,13 +235,53 @@ $(VIEWS)/pin_order.txt: $(BUILD)/views.sum | $(BUILD)/logs
 
 views: $(VIEWS)/pin_order.txt
 
+# An abstract with two die-port pins swapped must fail the pin comparison.
+views-pins-bad: $(VIEWS)/pin_order.txt | $(BUILD)/logs
+	sed -f tests/cases/pin_order_bad.sed $(VIEWS)/nbr.lef > $(BUILD)/nbr_pins_bad.lef
+	python3 scripts/pin_order.py $(BUILD)/final.def -o $(BUILD)/pin_order_bad.txt --lef $(BUILD)/nbr_pins_bad.lef \
+	  > $(BUILD)/logs/views-pins-bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/logs/views-pins-bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the swapped pins passed the comparison"; exit 1; fi
+
+# The text views are committed in views/, where the sign-off's rebuilt check
+# holds them to the ones built here.
+views-copy: $(VIEWS)/pin_order.txt
+	mkdir -p views
+	cd $(VIEWS) && cp $(VIEW_TEXT) $(CURDIR)/views/
+
+# The generated tables of the integration notes, from the committed views.
+views-doc:
+	python3 scripts/doc_tables.py doc/integration.rst views/pin_order.rst views/arrivals_func.rst views/arrivals_shift.rst
+
+# LOAD TEST
+# The views as the chip reads them: a top that holds the block, linted with
+# the black box, then the abstract and one corner's model a session, placed
+# in a test die and timed by the router's timer, and held to the block's own
+# timing of the same paths.
+LOAD_DIR := $(BUILD)/views-load
+
+views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
+	rm -rf $(LOAD_DIR)
+	mkdir -p $(LOAD_DIR)
+	python3 scripts/black_box.py $(VIEWS)/nbr.v --rtl rtl/nbr.sv --test-top $(LOAD_DIR)/nbr_load.v
+	verilator --lint-only --top-module nbr_load $(LOAD_DIR)/nbr_load.v $(VIEWS)/nbr_black_box.v
+	@status=0; for corner in ss tt ff; do \
+	  BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEWS_SDC=$(VIEW_SDC) LOAD_DIR=$(LOAD_DIR) LOAD_CORNER=$$corner \
+	    $(RUN_ROUTER) scripts/views_load.tcl > $(LOAD_DIR)/load-$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|pins on|Error)" $(LOAD_DIR)/load-$$corner.log; \
+	done; \
+	python3 scripts/views_compare.py --reports $(BUILD)/reports --load $(LOAD_DIR) -o $(LOAD_DIR)/compare.txt \
+	  || status=1; \
+	exit $$status
+
 # SIGN-OFF
-# The whole sign-off, then the project's own checks. Both run even when the
-# first fails, and the target fails if either does. SIGNOFF_FLAGS = --record
+# The views first, since the sign-off holds the committed ones to them. Then
+# the whole sign-off and the project's own checks, which both run even when
+# the first fails; the target fails if either does. SIGNOFF_FLAGS = --record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds
+signoff: $(VIEWS)/pin_order.txt
 	@status=0; \
 	  signoff run signoff/nbr.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \

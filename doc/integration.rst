@@ -99,26 +99,176 @@ Clock insertion delay per clock pin         at most 360.8 ps at SS (see Clocks)
 Scan chain lengths                          1,910 or 1,911 flops, 16 chains
 ==========================================  =================
 
+PHY pin order
+-------------
+
+The die ports stand on the north edge in port order from west to east, with
+clk_nand and rst_nand_n between ports 3 and 4. Every pin is an M5 shape of
+0.024 x 0.084 um that ends at the die's north edge (y from 143.286 to
+143.370 um). Within a port, neighbouring pins stand 0.672 or 0.720 um apart.
+In the table, a bus written ``[0:31]`` runs from bit 0 in the
+west to bit 31 in the east, and x is the centre of the first and the last pin.
+
+The table is generated from the final DEF by ``scripts/pin_order.py`` in
+``make views`` and copied here by ``make views-doc`` (run views-load-1). The
+same script holds the LEF to the DEF. ``pin_order.txt`` among the views lists
+every pin of the block with its edge, layer and position.
+
+.. generated from views/pin_order.rst by make views-doc
+
+=====  ========================================================================================================  =====  ==============  ==================
+Port   Pins, west to east                                                                                        Layer  Pitch (um)      x range (um)
+=====  ========================================================================================================  =====  ==============  ==================
+dp0    dp0_die, dp0_in_data[0:31], dp0_in_valid, dp0_out_data[0:31], dp0_out_type[0:1], dp0_rb_n[0:1], dp0_read  M5     0.672 to 0.720  161.292 to 210.156
+dp1    dp1_die, dp1_in_data[0:31], dp1_in_valid, dp1_out_data[0:31], dp1_out_type[0:1], dp1_rb_n[0:1], dp1_read  M5     0.672 to 0.720  210.876 to 259.788
+dp2    dp2_die, dp2_in_data[0:31], dp2_in_valid, dp2_out_data[0:31], dp2_out_type[0:1], dp2_rb_n[0:1], dp2_read  M5     0.672 to 0.720  260.460 to 309.372
+dp3    dp3_die, dp3_in_data[0:31], dp3_in_valid, dp3_out_data[0:31], dp3_out_type[0:1], dp3_rb_n[0:1], dp3_read  M5     0.672 to 0.720  310.044 to 357.948
+clock  clk_nand, rst_nand_n                                                                                      M5     0.960           358.812 to 359.772
+dp4    dp4_die, dp4_in_data[0:31], dp4_in_valid, dp4_out_data[0:31], dp4_out_type[0:1], dp4_rb_n[0:1], dp4_read  M5     0.672 to 0.720  360.636 to 408.540
+dp5    dp5_die, dp5_in_data[0:31], dp5_in_valid, dp5_out_data[0:31], dp5_out_type[0:1], dp5_rb_n[0:1], dp5_read  M5     0.672 to 0.720  409.212 to 458.124
+dp6    dp6_die, dp6_in_data[0:31], dp6_in_valid, dp6_out_data[0:31], dp6_out_type[0:1], dp6_rb_n[0:1], dp6_read  M5     0.672 to 0.720  458.844 to 507.708
+dp7    dp7_die, dp7_in_data[0:31], dp7_in_valid, dp7_out_data[0:31], dp7_out_type[0:1], dp7_rb_n[0:1], dp7_read  M5     0.672 to 0.720  508.428 to 557.292
+=====  ========================================================================================================  =====  ==============  ==================
+
+.. end of generated table
+
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of the signed-off
-run. None has been built yet.
+``make views`` builds every view from the routed database (``final.odb``,
+``final.def`` and ``final.gds`` of the build folder) into ``views/`` of the
+build folder. The text views are also committed in ``views/``
+(``make views-copy``), and the sign-off's rebuilt check fails whenever they
+differ from a fresh build. GDS, SPEF and netlist stay build outputs. Every
+committed view names the target and script that wrote it in its first line.
 
-=================================  ===========================================================
-View                               Contents
-=================================  ===========================================================
-GDS                                the block's layout, SRAM macros merged
-LEF                                abstract with pins, obstructions and supply pins on M7
-Liberty                            timing model of the block at SS, TT and FF
-Netlist                            final Verilog netlist, scan chains stitched
-SPEF                               parasitics extracted from the final layout
-SDC                                constraints for func and for shift
-PHY pin order                      die-port pins in order along the north edge
-Black-box views                    the block's ports only, for chip-level simulation and lint
-Hold-fix account                   hold-buffer area added and final hold slack, per corner
-                                   and mode
-=================================  ===========================================================
+=======================  ===================================  =========  ==========================================
+View                     File                                 Committed  Written by
+=======================  ===================================  =========  ==========================================
+GDS                      ``nbr.gds``                          no         copy of the final GDS
+LEF                      ``nbr.lef``                          yes        ``scripts/views_mode.tcl`` (func session)
+Liberty, SS, TT and FF   ``nbr_SS.lib`` and so on             yes        ``flow/views.tcl``, one session a corner
+Netlist                  ``nbr.v``                            no         ``scripts/views_mode.tcl``, without fill
+                                                                         and tap cells
+SPEF                     ``nbr.spef``                         no         ``scripts/views_mode.tcl`` (func session)
+SDC, func and shift      ``nbr_func.sdc``, ``nbr_shift.sdc``  yes        ``scripts/views_mode.tcl``, one session a
+                                                                         mode
+Clock arrivals           ``arrivals_func.rst`` and            yes        ``scripts/views_mode.tcl``
+                         ``arrivals_shift.rst``
+PHY pin order            ``pin_order.txt`` (every pin),       yes        ``scripts/pin_order.py``
+                         ``pin_order.rst`` (die ports)
+Black box                ``nbr_black_box.v``                  yes        ``scripts/black_box.py``
+Hold-fix account         not a view                           no         ``make own-checks`` (hold account)
+=======================  ===================================  =========  ==========================================
+
+The abstract blocks M1 to M7 over the whole outline, so the chip routes
+over the block on M8 and above only and reaches the pins from the edges. Its pins are exactly those of
+the final DEF: ``make views`` compares layer, shape and position of every
+pin, and the outline, and fails on any difference (``make views-pins-bad``
+shows it failing on an abstract with two die-port pins swapped).
+
+The black box is the module ``nbr`` with its 90 ports in the RTL's order and
+nothing inside. It is written from the final netlist, and the script fails if
+that netlist's ports differ from the RTL top in name, direction or width.
+
+Port budgets and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget (host link 400 ps, die ports 750 ps, AXI4-Lite 785 ps, scan
+ports 2,000 ps in shift) counts from the mean clock arrival at the block's own
+registers of that clock, not from the edge at the clock pin. An input may
+arrive at its pin up to the budget after that mean arrival, and an output is
+valid at its pin the budget ahead of the next mean arrival.
+
+The constraints in ``constraints/`` find that arrival with a procedure of the
+sign-off tools, which the chip's tools do not have. The stand-alone copies in
+``views/`` have no ``source`` line and no procedure call. They name, for each
+clock, the register clock pin nearest the mean arrival at every corner as the
+``-reference_pin`` of its port delays, and they set the clocks propagated.
+Everything else is the constraints as signed off, drivers and loads included.
+For the timing views, ``make views`` takes the drivers out again, since the
+model would add the clock pins' driver to every arc.
+
+Mean arrival of each clock's registers, midway between early and late
+arrival with the 5% derates, with the constraints' drivers, and the largest
+distance of the reference register from it over the three corners (run
+views-load-1):
+
+.. generated from views/arrivals_func.rst by make views-doc
+
+==========  ========  ========  ========  ================
+Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
+==========  ========  ========  ========  ================
+clk_core       316.9     249.1     214.2  no port budget
+clk_ctl        331.2     253.2     210.4  0.1 ps
+clk_hrx        325.2     251.0     210.6  0.1 ps
+clk_htx        335.5     260.5     220.1  0.1 ps
+clk_nand       312.8     243.4     206.5  0.1 ps
+==========  ========  ========  ========  ================
+
+.. end of generated table
+
+In the shift mode:
+
+.. generated from views/arrivals_shift.rst by make views-doc
+
+==========  ========  ========  ========  ================
+Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
+==========  ========  ========  ========  ================
+clk_test       317.6     248.2     211.9  0.2 ps
+==========  ========  ========  ========  ================
+
+.. end of generated table
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 gives one set of extraction rules, so there is one SPEF for all three
+corners, and the TT and FF sessions read the file that the func session wrote.
+We found that the extraction follows the Liberty loaded in its session: the
+three SPEFs that earlier sessions wrote at SS, TT and FF each split some
+coupling capacitances and wire resistances at other nodes (124 lines of 5.8
+million between SS and TT, 1,016 between SS and FF), with the same totals.
+The thread count does not matter: four and eight threads gave the same file.
+The func session extracts with all three corners loaded, as the flow's final
+session does, and its SPEF equals the flow's own ``final.spef``. Two builds of
+the views on the same database gave identical text views, netlist and SPEF
+(run views-load-1).
+
+Loading the views
+~~~~~~~~~~~~~~~~~
+
+``make views-load`` loads the views as the chip will. A top that holds one
+``nbr`` is linted with the black box, and the router's timer reads the
+abstract and one corner's Liberty a session, places the block in a die 20 um
+larger on every side and checks that each of its 983 signal pins lies on the
+edge, layer and position of the pin order. It then times each interface
+against its budget through the model, with each port delay moved from the
+reference register to the edge at the clock pin, and compares the slack with
+the block's own timing of the same paths on the routed database with the
+SPEF.
+
+* Input setup and hold checks agree with the block's within 0.1 ps at every
+  corner. Clock tree latencies agree exactly with the block's taken without
+  derates. Through the model, the sinks of clk_core and clk_ctl together
+  span 56.1 ps at SS, 37.3 at TT and 31.2 at FF (limit 60 ps), from the
+  earliest early to the latest late arrival.
+* The model's clock tree paths and clock-to-output arcs carry no OCV derate,
+  while its setup and hold checks do. As written, it therefore reads output
+  slack from 6.4 ps less to 12.6 ps more than the block's own (both at SS).
+  The block's own timing also credits the clock path that the launching
+  register shares with the reference register, which the model cannot.
+* With the 5% cell derates of the constraints applied to the model, as to
+  any cell, output slack reads 8.8 to 35.9 ps less than the block's own and
+  never more, and the input checks do not change. The chip should time the
+  block so, or flat with the netlist and SPEF.
+
+``make views-load`` fails if an interface misses its budget through the
+model, if inputs or latencies differ from the block's by more than 1 ps or
+outputs by more than 20 ps, or if the derated model reads more slack on any
+interface than the block.
+
+The figures are from run views-load-1.
 
 The block is not signed off until one sign-off run passes at level ``nbr``
 with hold met at SS, TT and FF inside the hold-buffer budget. Its status is

@@ -87,3 +87,29 @@ to = ["u_reset_core.g_pin[*].stage", "u_reset_ctl.g_pin[*].stage", "u_reset_link
       "u_reset_hrx.g_pin[*].stage", "u_reset_htx.g_pin[*].stage", "u_reset_nand.g_pin[*].stage"]
 modes = ["func"]
 reason = "reset pins assert asynchronously and reach only the two-flop pin synchronizers of the reset blocks, and shift holds them inactive by case analysis"
+
+# HAND-OFF VIEWS
+# The text views of make views; GDS, netlist and SPEF stay build outputs.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/nbr/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/nbr/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/nbr/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.rst"
+built = "build/nbr/views/*.rst"
+
+[[rebuilt]]
+committed = "views/*.txt"
+built = "build/nbr/views/*.txt"
+
+[[rebuilt]]
+committed = "views/nbr_black_box.v"
+built = "build/nbr/views/nbr_black_box.v"
