@@ -4,7 +4,8 @@ Mistigris-NBR design review
 Before design work, the plan was reviewed by reviewers who had only the
 requirements and the plan and who worked concrete cases through it. Rows R1
 to R13 are the findings on the first plan, and rows S1 to S6 those on its
-revision.
+revision. Rows F1 to F5 are the findings of the review of the first signed-off
+layout.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -267,3 +268,55 @@ Murphi runs pass under make model.
      - The readies are closed from the moment the pin is asserted by the
        reset synchronizer's early output, until the reset ends.
      - resets_ctl run.
+   * - F1
+     - The nand-to-core crossing was bounded by the source period, 1,666 ps,
+       for the FIFO entries too. ``rdata`` is read combinationally once the
+       second synchronizer flop shows the new pointer, so an entry is
+       captured two core periods (1,428 ps less setup) after the first
+       synchronizer flop can catch the pointer. An entry path of 1.5 ns met
+       the constraints and would fail in silicon.
+     - serious
+     - Each pair is bounded by the lesser of the source period and two reader
+       periods less the 60 ps skew limit (plan, Crossings). Only nand to core
+       changes, to 1,368 ps.
+     - Sign-off slack of the clean-checkout run (run closure-1).
+   * - F2
+     - A link reset clears the error counters, whose Gray codes then change
+       several bits at once, so a read around the reset could return a value
+       that is neither the old count nor 0, and the interface did not say
+       what.
+     - minor
+     - The interface states the window (10 clk_ctl cycles after the pin
+       falls), the values that a read in it can return, and how software
+       recognizes a value to keep (a LINK_STATUS of 1 read right after).
+     - resets_link run, every counter read in mid-count across rst_hrx_n and
+       rst_core_n pulses, up to the first clk_ctl edge after the release.
+       Seen failing with a patch that breaks the clear.
+   * - F3
+     - Four surviving mutants (15, 31, 91, 105) were said to be invisible at
+       the pins, with no trace written.
+     - serious
+     - 91 and 105 are visible and now caught. 15 and 31 are argued step by
+       step as not visible under the specification's clocks. The design is
+       unchanged.
+     - link_errors run (replay timer against a due CONTROL), resets_link run
+       (every link pin pulsed alike). Run mutants-4.
+   * - F4
+     - 17,309 hold cells, 5.60% of cell area against 6%, with no account of
+       what they mend.
+     - serious
+     - The router's hold repair padded ends that already met the margin. It
+       now mends only ends under the margin (0 ps on estimates, 5 ps on
+       extracted wires), the SRAM clock chains are trimmed by resizing
+       instead of whole stages, and port hold is timed 10 ps harder in the
+       flow only. 3,397 cells, 1.32%.
+     - Hold-fix account by class, round and corner (make own-checks).
+       Run hold-1.
+   * - F5
+     - The run table had no row for signoff-2 or own-checks-1, and the
+       sign-off's clock_skew (71.5 ps in signoff-1) and the project's per-tree
+       skew (41.4 ps) were both reported without saying what each counts.
+     - minor
+     - Rows added. The plan (Clock trees and cells) says which sinks each
+       figure takes, and that the 60 ps limit is held to the per-tree figure.
+     - The run table.

@@ -791,6 +791,21 @@ Clock trees and cells
   40 ps.
 * SLVT at most 28% of cells.
 
+Two skew figures are reported, and they count different sinks:
+
+* The project's clock-tree script takes every register and SRAM clock pin of
+  one functional clock, at SS, TT and FF in sessions of their own, with
+  extracted wires and without derates. It also takes clk_core and clk_ctl
+  together. The 60 ps limit is held to this figure, because the limit is
+  stated per tree and for the one synchronous pair.
+* The sign-off command's ``clock_skew`` is a recorded figure with no bar. It
+  is the widest spread of sink arrivals of any one clock in any mode and
+  corner. In shift mode one test clock drives all five trees, so it spans
+  five trees that are balanced only to a common insertion target, and that
+  spread is the one it reports (clk_test at SS). Hold between the trees in
+  shift mode is what that spread costs, and the shift mode's hold checks
+  cover it.
+
 Queue size
 ~~~~~~~~~~
 

@@ -28,12 +28,20 @@ the records (``.rst``) say what each decisive run taught us.
    signoff-1, whole sign-off, 49c92f9, +34.4, 0, +14.5 (FF), , 781 (deck), "18,764", drc-1.rst
    route-3, GDS, d9d90c6, +17.7, 0, "+10.2 (FF, shift)", , 0, "19,177", drc-1.rst
    signoff-layout-1, "drc, lvs, routing, electrical", d9d90c6, , , , , 0 (deck), , drc-1.rst
+   signoff-2, "whole sign-off, SIGNOFF PASS", "d9d90c6 (run from 57f95b4)", +25.5, 0, +14.3 (FF), , 0 (deck), "19,177", signoff-2.txt
+   own-checks-1, "own checks, all pass", "d9d90c6 (run from 57f95b4)", , , , , , , own-checks-1.txt
+   views-load-1, "views built twice, loaded in a test die", d9d90c6, , , , , , , views-load-1.rst
+   hold-1 (1), GDS, "e19e44e, margins and SRAM trims", +24.1, 0, +7.9 (FF), , 0, "18,841", hold-1.rst
+   hold-1 (2), GDS, "e19e44e, repair of misses only", +61.7, 0, "-0.5 (FF, shift)", , 0, "18,189", hold-1.rst
+   hold-1 (3), GDS, "e19e44e, port hold 10 ps harder", +70.9, 0, +5.1 (FF), , 0, "18,251", hold-1.rst
+   hold-1 (4), GDS, "0bc06ae", +70.9, 0, +5.1 (FF), , 0, "18,251", hold-1.rst
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off
 (lock, design, bench, coverage, mutants) are in ``signoff-function-1.txt`` and
-``signoff-mutants-1.txt`` to ``signoff-mutants-3.txt``: mutants went from 24 to
-28 of 30, and from 16 to 18 of 20 in control logic, as the bench grew.
+``signoff-mutants-1.txt`` to ``signoff-mutants-4.txt``: mutants went from 24 to
+28 of 30, and from 16 to 20 of 20 in control logic, as the bench grew. The two
+left (15 and 31) cannot be seen at the pins, as ``mutants-4.rst`` explains.
 
 Empty cells were not measured in that run.
 

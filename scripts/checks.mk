@@ -10,7 +10,7 @@ SCAN_DEF      ?= $(BUILD)/final.def
 SCAN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
 HOLD_ROUNDS   ?= $(foreach stage,cts route eco eco_shift,$(BUILD)/$(stage).def)
 
-OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x
+OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x clock-pairs
 
 .PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions
 
@@ -24,6 +24,23 @@ fresh_spef = @mkdir -p $(CHECKS); test $(call spef,$(1)) -nt $(1) || rm -f $(cal
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
+
+# CLOCK PAIRS
+# A report for the integration notes: the slack between clk_core and clk_ctl
+# both ways, which bounds their offset at the pins, and the slack of the
+# nand-to-core bound. A figure that cannot be read fails it.
+clock-pairs:
+	$(call need,$(CLOCK_TREE_DB))
+	$(call fresh_spef,$(CLOCK_TREE_DB))
+	@rm -rf $(CHECKS)/clock_pairs && mkdir -p $(CHECKS)/clock_pairs; status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CLOCK_TREE_DB) CHECK_SPEF=$(call spef,$(CLOCK_TREE_DB)) \
+	  CHECK_REPORT=$(CHECKS)/clock_pairs/$$corner.txt \
+	    $(RUN_ROUTER) scripts/clock_pair_slack.tcl > $(CHECKS)/clock_pairs/$$corner.log 2>&1 || status=1; \
+	  if [ -f $(CHECKS)/clock_pairs/$$corner.txt ] && ! grep -q "no path" $(CHECKS)/clock_pairs/$$corner.txt; then \
+	    cat $(CHECKS)/clock_pairs/$$corner.txt; \
+	  else tail -5 $(CHECKS)/clock_pairs/$$corner.log; echo "FAIL  clock pair slack not read at $$corner"; status=1; fi; \
+	done; exit $$status
 
 # CLOCK TREES
 check-clock-tree: check-clock-tree-bad
