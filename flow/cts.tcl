@@ -295,6 +295,48 @@ foreach clock [all_clocks] {
 }
 set_dont_touch [get_cells -quiet sram_clock_*]
 
+# CLOCK CELLS OFF ROW ENDS
+# A clock buffer draws a hundred times a logic cell's current. At the end of a
+# row, past the last via of its rail, the thin M1 rail fed it from one side
+# only and dropped 3% of the supply. Every clock cell stands far enough in
+# that a rail via lies on each side of it.
+proc row_at {x y} {
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} { return $box }
+  }
+  return NULL
+}
+
+set reach [dbu $clock_row_end]
+set site [[[lindex [[block] getRows] 0] getSite] getWidth]
+set moved 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![regexp {^(clkbuf_|sram_clock_)|_pad[0-9]|_root|^ICGx} $name] && ![regexp {^ICGx} [$master getName]]} continue
+  lassign [$inst getLocation] x y
+  set row [row_at $x $y]
+  if {$row eq "NULL"} continue
+  set width [$master getWidth]
+  set low [expr {[$row xMin] + $reach}]
+  set high [expr {[$row xMax] - $reach - $width}]
+  if {$high < $low} {
+    set target [expr {([$row xMin] + [$row xMax] - $width) / 2}]
+  } elseif {$x < $low} {
+    set target $low
+  } elseif {$x > $high} {
+    set target $high
+  } else {
+    continue
+  }
+  set target [expr {[$row xMin] + (($target - [$row xMin]) / $site) * $site}]
+  $inst setLocation $target $y
+  incr moved
+}
+detailed_placement
+report_to cts-row-ends.txt [format "clock cells moved off row ends  %d" $moved]
+
 # REPAIR
 # Port budgets follow the tree.
 reread_constraints

@@ -36,6 +36,7 @@ foreach net [[[[ord::get_db] getChip] getBlock] getNets] {
 if {$routed} {
   set spef $::env(CHECK_SPEF)
   if {![file exists $spef]} {
+    foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef.part
     file rename -force $spef.part $spef

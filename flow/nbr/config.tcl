@@ -54,6 +54,9 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
 # POWER GRID
+# The platform's resistance of one cut, ohms. Extraction takes the database's,
+# which is none.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2}
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 4.32}      ;# width spacing pitch
@@ -85,12 +88,13 @@ set clock_buffer_distance 140       ;# um; shorter cut the trunk into slow stage
 set insertion_target 300            ;# ps at SS, every tree
 set insertion_tolerance 12          ;# ps, half a pad buffer
 set pad_buffer BUFx4_ASAP7_75t_SL
+set clock_row_end 4.5               ;# um from a row end to a clock cell, past the last rail via
 set sram_clock_pin clk
 set sram_advance {0 20}             ;# ps ahead of the registers that drive the SRAM
 set sram_advance_aim 15             ;# ps at SS late and FF early; more advance is less SRAM input hold
 set small_tree 10                   ;# registers; a smaller clock gets one buffer by hand
 set hold_margin_estimated 0         ;# ps, tree and global-route rounds
-set hold_margin 5                   ;# ps, every corner, in the rounds on extracted wires
+set hold_margin 8                   ;# ps, every corner, in the rounds on extracted wires
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
