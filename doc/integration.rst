@@ -3,13 +3,14 @@ Mistigris-NBR integration notes
 
 The bridge core is handed over as one hard block, ``nbr``, that fills the
 strip between the SerDes PHY on the south and the flash I/O strip on the
-north. Its outline is about 544 x 136 um (4:1). That figure rests on a cell
-estimate, and the first synthesis replaces it. The outline is frozen with the
-RTL, because the die is sized to the package.
+north. Its outline is 559.818 x 143.370 um (80,261 um2), with the core
+2.16 um inside it on every side. The outline is frozen with the RTL, because
+the die is sized to the package, and the flow sets it rather than deriving it.
 
 What the block does at its pins is in the Mistigris-NBR interface. How it is
 built, including the pins by edge and the port budgets, is in the
-Mistigris-NBR plan.
+Mistigris-NBR plan. The figures below are from the clean-checkout sign-off
+run closure-1 and its own checks, unless a row names another run.
 
 Pins and sides
 --------------
@@ -20,13 +21,16 @@ Pins and sides
 * North edge: die ports 0 to 7 from west to east, each over its own slot and
   facing the flash PHY's port of the same number, with clk_nand and
   rst_nand_n between ports 3 and 4. Within a port the pins follow the order
-  of the interface's die-port table.
+  of the interface's die-port table (see PHY pin order below).
 * West edge: clk_core, clk_ctl, rst_core_n, rst_ctl_n and the AXI4-Lite
   slave (s_axi_*), toward the die's register fabric.
 * East edge: scan_en, scan_in[15:0] and scan_out[15:0].
 
-Pin layers and exact positions come with the LEF of the first floorplan: not
-yet available.
+Pins on the north and south edges are M5 shapes, those on the west and east
+edges M4 shapes, each ending at the die edge. The LEF abstract of the hand-off
+views gives every shape, and ``pin_order.txt`` among the views lists every
+pin with its edge, layer and position. The block uses M1 to M7 and blocks
+them over its whole outline, so the chip routes over it on M8 and above.
 
 Clocks
 ------
@@ -41,17 +45,49 @@ clk_htx     1.0 GHz    PCS transmit clock, asynchronous to all others
 clk_nand    600 MHz    flash PHY PLL, one clock for all eight ports, asynchronous
 ==========  =========  =================================================================
 
-The block times clk_core and clk_ctl as synchronous from their pins, so the
-chip must deliver them with rising edges aligned at the pins. Inside, clk_ctl
-is padded to clk_core's insertion delay. Every other pair is treated as
-asynchronous and needs no relation.
+Insertion delay from each clock pin to the latest of its sinks, SRAM clock
+pins included, with extracted wires and without derates:
+
+==========  ========  ========  ========
+Clock       SS (ps)   TT (ps)   FF (ps)
+==========  ========  ========  ========
+clk_core    342.7     271.3     234.8
+clk_ctl     341.6     262.9     219.9
+clk_hrx     333.9     257.3     215.6
+clk_htx     345.3     268.2     226.7
+clk_nand    338.3     267.9     231.9
+==========  ========  ========  ========
+
+The limit is 380 ps. Skew within a tree is at most 42.3 ps, and over
+clk_core and clk_ctl together 42.3 ps (both at SS, limit 60 ps). Each SRAM is
+clocked at most 18.8 ps ahead of the registers that drive it (limit 20 ps).
+
+clk_core and clk_ctl
+~~~~~~~~~~~~~~~~~~~~
+
+The block times clk_core and clk_ctl as synchronous from their pins, with
+rising edges aligned there, and pads clk_ctl inside to clk_core's insertion.
+Any offset between the two pins adds to the paths between the domains. The
+worst slack of those paths, both ways and at every corner, sets how far the
+chip may let the edges drift apart at the pins:
+
+* clk_ctl may arrive up to 37 ps after clk_core. The hold of paths from
+  clk_core into clk_ctl at FF binds (37.9 ps of slack), ahead of the setup of
+  paths from clk_ctl into clk_core at SS (48.0 ps).
+* clk_ctl may arrive up to 15 ps before clk_core. The hold of paths from
+  clk_ctl into clk_core at FF binds (15.5 ps of slack).
+
+The slacks already count the 8 ps hold uncertainty and the 5% derates of the
+constraints. They come from the project's clock-pair report, which read hold
+about 5 ps higher than the sign-off command on the paths that both report
+(run closure-1), so the chip should keep that much in hand.
+
+Every other pair of clocks is treated as asynchronous and needs no relation.
 
 In scan shift, the chip muxes one 100 MHz test clock onto all five clock
-pins, holds scan_en at 1 and keeps every reset pin inactive.
-
-Insertion delay per clock, as the chip sees it at each pin, at most over the
-sinks of each tree at SS (run own-checks-1): clk_core 334.7 ps, clk_ctl
-337.9 ps, clk_hrx 339.2 ps, clk_htx 360.8 ps, clk_nand 317.5 ps.
+pins, holds scan_en at 1 and keeps every reset pin inactive. The five trees
+are built to one insertion target, and their sinks together spread over
+about 74 ps at SS, which the shift mode's hold checks cover.
 
 Resets
 ------
@@ -69,35 +105,67 @@ clk_nand running while a link reset pin is asserted and for at least twelve
 cycles of each after its release. A domain whose clock has stopped (for
 example clk_hrx while the PCS has no lock) does not enter reset until its
 clock runs again, so the chip must pulse that domain's reset pin once the
-clock is back.
+clock is back. The error counters read over AXI4-Lite in the ten clk_ctl
+cycles after a link reset pin falls are not to be used (interface, Global
+registers).
+
+Scan
+----
+
+There are 16 chains of 1,910 or 1,911 scan flops, 30,566 in all, from
+scan_in[N] to scan_out[N]. ASAP7's scan flop has only an inverted output, so
+a chain of 1,911 flops (2, 5, 7, 10, 13 and 15) delivers its data inverted.
+The chains run through the domains in the order clk_ctl, clk_core west,
+clk_hrx, clk_htx, clk_core east, clk_nand, and a lockup latch (DLLx1) on the
+launching clock stands at each of the five changes of domain, in chains 0, 2,
+3, 4 and 11. No chain ends on a synchronizer's first stage. A shift
+simulation through every chain passes.
+
+Die-port read rate
+------------------
+
+A die port sustains one read request per clk_nand cycle only while the PHY
+returns each word within six cycles of its request. With a longer return
+latency L the rate falls to about 12 / (6 + L) words per cycle (interface,
+Die ports). The port-word figure of 100% was measured with the bench's PHY
+returning within that time.
 
 What the chip must provide
 --------------------------
 
 * Supplies VDD and VSS on M8 straps that cross the block's M7 supply straps.
   The M8 pitch is not yet agreed. Until it is, the block's supply pins run
-  along its M7 straps and its IR figure assumes a feed at every crossing.
+  along its M7 straps and its IR figure assumes a feed at every crossing,
+  which makes it optimistic.
 * An IR-drop share of its own. The block keeps its static drop within 3% of
   the supply from its M7 pins down, and the chip's drop down to those pins
   adds to it.
-* M8 and above over the block for its own routing and straps. The block uses
-  M1 to M7 only.
+* M8 and above over the block for its own routing and straps.
 * Drivers, loads and the external part of each port budget as the plan
   states them (Sizes and margins, Port budgets).
+* clk_core and clk_ctl aligned as above.
 * The test clock mux, scan_en and the 16 scan chains' inputs and outputs.
 
-Figures that the chip needs from the block, from runs signoff-2 and
-own-checks-1:
+Figures that the chip needs from the block:
 
-==========================================  =================
+==========================================  ==========================================
 Figure                                      Value
-==========================================  =================
+==========================================  ==========================================
 Block area (die)                            559.818 x 143.370 um
-Power at the workload (TT)                  210.1 mW, 169.6 mW of it SRAM (estimate)
-Static IR drop (limit 3% per rail)          2.28% (estimate)
-Clock insertion delay per clock pin         at most 360.8 ps at SS (see Clocks)
-Scan chain lengths                          1,910 or 1,911 flops, 16 chains
-==========================================  =================
+Power at the workload (TT)                  209.9 mW (estimate)
+Static IR drop (limit 3% per rail)          1.04% VDD, 1.09% VSS (estimate)
+Clock insertion delay per clock pin         at most 345.3 ps at SS (see Clocks)
+Hold cells                                  4,347, 1.66% of cell area (limit 6%)
+Scan chains                                 16, of 1,910 or 1,911 flops, 5 lockup latches
+==========================================  ==========================================
+
+Estimates
+~~~~~~~~~
+
+The SRAM macro has a typical view only. Its timing at SS and FF is the
+typical view derated by 10% each way, and its power is the specification's
+4 mW each. Every path into or out of an SRAM, the power figure and the IR
+drop rest on that, so they are estimates.
 
 PHY pin order
 -------------
@@ -199,11 +267,11 @@ views-load-1):
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
 ==========  ========  ========  ========  ================
-clk_core       316.9     249.1     214.2  no port budget
-clk_ctl        331.2     253.2     210.4  0.1 ps
-clk_hrx        325.2     251.0     210.6  0.1 ps
-clk_htx        335.5     260.5     220.1  0.1 ps
-clk_nand       312.8     243.4     206.5  0.1 ps
+clk_core       318.1     250.0     214.9  no port budget
+clk_ctl        331.6     253.6     210.8  0.0 ps
+clk_hrx        325.2     251.0     210.5  0.0 ps
+clk_htx        335.1     259.4     218.6  0.1 ps
+clk_nand       316.0     245.9     208.7  0.3 ps
 ==========  ========  ========  ========  ================
 
 .. end of generated table
@@ -215,7 +283,7 @@ In the shift mode:
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
 ==========  ========  ========  ========  ================
-clk_test       317.6     248.2     211.9  0.2 ps
+clk_test       319.2     249.4     212.9  0.2 ps
 ==========  ========  ========  ========  ================
 
 .. end of generated table
@@ -270,6 +338,68 @@ interface than the block.
 
 The figures are from run views-load-1.
 
-The block is not signed off until one sign-off run passes at level ``nbr``
-with hold met at SS, TT and FF inside the hold-buffer budget. Its status is
-kept with the results of the runs.
+Hold-fix account
+----------------
+
+Hold buffers and delay cells are counted on the final database, one timer
+session a corner and mode, and each is put in the round that inserted it, the
+path class that it mends and the corner where the hold slack through it is
+least. Every cell binds at FF. The tables below are the output of
+``scripts/hold_table.py`` (``make own-checks``) on the layout of commit
+b33d0ba, copied unchanged. The clean-checkout run of the same commit gave the
+same database (run closure-1).
+
+.. generated by scripts/hold_table.py in make own-checks, copied unchanged
+
+Hold cells of build/exp/final.odb by round. A cell belongs to the round after which it stands in every later stage database, and to the corner where the hold slack through it is least in the final database, over func and shift.
+
+=========  ==================  =====================  ========  ========  ========  =====  ========  =======
+Round      Constraints         Parasitics             SS binds  TT binds  FF binds  Cells  Area um2  Share %
+=========  ==================  =====================  ========  ========  ========  =====  ========  =======
+cts        func, scan_en free  placement estimate            0         0      1675   1675     129.1     0.72
+route      func, scan_en free  global-route estimate         0         0       326    326      27.5     0.15
+eco        func, scan_en free  extracted                     0         0      1339   1339      78.1     0.43
+eco_shift  shift               extracted                     0         0      1007   1007      65.0     0.36
+Total                                                        0         0      4347   4347     299.8     1.66
+=========  ==================  =====================  ========  ========  ========  =====  ========  =======
+
+Hold cells of build/exp/final.odb by path class.
+
+====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
+Path class                            cts  route  eco  eco_shift  SS binds  TT binds  FF binds  Cells  Area um2  Share %
+====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
+SRAM inputs                           649     15  592         19         0         0      1275   1275      85.3     0.47
+Die-port, host and AXI inputs         456    115   79          2         0         0       652    652      53.4     0.30
+Scan stitch hops                      501    190  659         21         0         0      1371   1371      91.8     0.51
+Between domains, timed only in shift   59      0    4        965         0         0      1028   1028      67.7     0.38
+Other functional paths                 10      6    5          0         0         0        21     21       1.6     0.01
+====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
+
+Binding corner and mode of the hold cells of build/exp/final.odb, and the final hold slack.
+
+======  =====  ===========  ========  ===========  ===========
+Corner  Mode   Binds cells  Area um2  Hold WNS ps  Hold TNS ps
+======  =====  ===========  ========  ===========  ===========
+SS      func             0       0.0         14.5          0.0
+SS      shift            0       0.0         14.5          0.0
+TT      func             0       0.0         13.6          0.0
+TT      shift            0       0.0         13.6          0.0
+FF      func          3114     214.7          8.1          0.0
+FF      shift         1233      85.0          7.6          0.0
+======  =====  ===========  ========  ===========  ===========
+
+Hold buffers and delay cells: 4347 cells, 299.8 um2 of 18005.2 um2 standard-cell area, 1.66% against the limit of 6%. SRAM clock delay: 0 stages, 0.0 um2, not counted as hold cells.
+
+1 data cells are timed only in shift at some corners and not at others. They are counted in the class of their binding corner.
+
+5 hold cells are buffers that a later round resized to delay cells. They count in the round that resized them.
+
+.. end of generated tables
+
+Status
+------
+
+The whole sign-off of the clean-checkout run signoff-4 passed every check but
+the rebuilt check of the committed views, which were stale and have since
+been rebuilt (run closure-1). The block is signed off once a clean-checkout
+run gives SIGNOFF PASS. The release run has not been made.

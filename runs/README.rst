@@ -35,6 +35,10 @@ the records (``.rst``) say what each decisive run taught us.
    hold-1 (2), GDS, "e19e44e, repair of misses only", +61.7, 0, "-0.5 (FF, shift)", , 0, "18,189", hold-1.rst
    hold-1 (3), GDS, "e19e44e, port hold 10 ps harder", +70.9, 0, +5.1 (FF), , 0, "18,251", hold-1.rst
    hold-1 (4), GDS, "0bc06ae", +70.9, 0, +5.1 (FF), , 0, "18,251", hold-1.rst
+   signoff-3, "clean checkout, whole sign-off, FAIL (hold, IR)", 754fbfb, +80.7, 0, "-2.4 (FF, shift)", , 0 (deck), "17,952", closure-1.rst
+   signoff-ir-1, "ir and slack only, both pass", b33d0ba, +59.7, 0, "+2.4 (FF, shift)", , , , closure-1.rst
+   signoff-4, "clean checkout, whole sign-off, FAIL (rebuilt only)", b33d0ba, +59.7, 0, "+2.4 (FF, shift)", , 0 (deck), "18,005", closure-1.rst
+   own-checks-2, "own checks, all pass", b33d0ba, , , , , , , own-checks-2.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

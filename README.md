@@ -17,70 +17,95 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off: the sign-off command `signoff` gave SIGNOFF PASS on
-the routed GDS in run signoff-2 (28 checks passed, none pending), and the
-project's own checks pass (run own-checks-1). The RTL is frozen.
+The block is not yet signed off from a clean checkout. The last whole run,
+signoff-4 (`make signoff` on an empty build of commit b33d0ba), passed 28
+checks and failed one: the rebuilt check, because the committed text views
+had not been copied again after the layout changed. They were rebuilt and
+committed at once, and the rebuilt check then passed on that build. Setup,
+hold in both modes at SS, TT and FF, IR drop, DRC, LVS and the project's own
+checks all pass there. The next clean-checkout run is the one to sign the
+block off. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from runs signoff-2 and own-checks-1 (layout of commit
-d9d90c6, run from commit 57f95b4), and from the sizing run sizing-1. Setup is at
-SS with 5% OCV and uncertainty, hold at each corner, both in the func and
-shift modes, with extracted parasitics.
+Figures come from the clean-checkout run signoff-4 and its own checks
+(commit b33d0ba, record closure-1 in `runs/`), and from the sizing run
+sizing-1. Setup is at SS with 5% OCV and uncertainty, hold at each corner,
+both in the func and shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +25.5 ps at SS (func); shift +4.3 ns | signoff-2, slack |
-| Hold, SS / TT / FF, both modes | not negative | +34.9 / +24.3 / +14.3 ps | signoff-2, slack |
-| Host link budgets | 400 ps in and out | met | signoff-2, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-2, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-2, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 5.60% (17,309 cells, 1,058 um2) | own-checks-1, hold account |
-| Insertion delay | at most 380 ps | 360.8 ps (clk_htx, SS) | own-checks-1, clock trees |
-| Skew within each tree | at most 60 ps | 41.4 ps (clk_core, SS) | own-checks-1, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 44.6 ps (SS) | own-checks-1, clock trees |
-| SRAM clock advance | at most 20 ps | 19.1 ps (SS) | own-checks-1, clock trees |
-| SLVT share | at most 28% of cells | 3.45% | own-checks-1, SLVT share |
-| Static IR drop | at most 3% per rail | 2.28% (estimate: typical SRAM view, 4 mW an SRAM) | signoff-2, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-2, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-2, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-2, bench |
-| Size | about 85,000 cells | 86,391 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-2 |
-| Utilization at the floorplan | 62% | 62.00% (64.8% after tree, repair and hold) | floorplan report, signoff-2 |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-2 |
-| Coverage | 90% of lines and branches | 99.7% and 98.9% | signoff-2, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 90% (18 of 20) | signoff-2, mutants |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-4, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.1 / +2.4 ps (FF in shift; +3.6 in func) | signoff-4, slack |
+| Host link budgets | 400 ps in and out | met | signoff-4, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-4, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-4, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.66% (4,347 cells, 300 um2) | signoff-4 own checks, hold account |
+| Insertion delay | at most 380 ps | 345.3 ps (clk_htx, SS) | signoff-4 own checks, clock trees |
+| Skew within each tree | at most 60 ps | 42.3 ps (clk_core, SS) | signoff-4 own checks, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 42.3 ps (SS) | signoff-4 own checks, clock trees |
+| SRAM clock advance | at most 20 ps | 18.8 ps (SS) | signoff-4 own checks, clock trees |
+| SLVT share | at most 28% of cells | 3.50% | signoff-4 own checks, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-4, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-4, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-4, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-4, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-4 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-4, goals |
+| Utilization at the floorplan | 62% | 62.00% | floorplan report |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-4 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-4, coverage |
+| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-4, mutants |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
 figures are estimates.
 
+Two skew figures are reported. The 60 ps limit is held to the project's
+per-tree figure, over every register and SRAM clock pin of one functional
+clock, and to clk_core with clk_ctl. The sign-off command's `clock_skew` is a
+recorded figure without a bar, the widest spread of any one clock in any mode
+and corner, which is the shift mode's test clock over all five trees at SS
+(plan, Clock trees and cells).
+
 ## What is closed and what is open
 
-Closed: the specification and its review table, the Murphi models of the
-link and the port engine, the full RTL, the twelve-run testbench with its
-reference model, the constraints of both modes, the flow from synthesis to
-GDS with scan, clock trees, routing and the hold ECO rounds, the whole
-sign-off and the project's own checks.
+Closed: the specification and its review table (rows R1 to R13, S1 to S6,
+M1 to M3, B1 and F1 to F5), the Murphi models of the link and the port
+engine, the full RTL, the twelve-run testbench with its reference model, the
+constraints of both modes, the flow from synthesis to GDS on the frozen
+outline with scan, clock trees, routing and the hold ECO rounds, the hand-off
+views and their load test, and the project's own checks.
 
-Open, and listed in the documents rather than in `signoff/pending` because
-no check fails on them:
+Open:
 
-- Four mutants survive (15 and 31 of all, 91 and 105 of control logic). Each
-  was traced, and none changes what the pins show within the specification's
-  clocks (run signoff-mutants-3).
+- A clean-checkout `make signoff` that gives SIGNOFF PASS: signoff-4 failed
+  only on the stale committed views, now rebuilt (run closure-1).
+- The release run (`signoff run signoff/nbr.toml --release` on the build of a
+  passing clean-checkout run) has not been made.
+- Two mutants survive (15 and 31 of the whole draw). Neither can be seen at
+  the pins under the specification's clocks; the argument is in run
+  mutants-4.
 - The DRC deck runs on 168 of the die's 840 windows, as the sign-off command
   draws them, so most of the die has not been checked by it.
 - The SRAMs have typical timing views only; their paths and power are
   estimates.
 - The equivalence proof runs with scan held off and without glitch or
-  crossing checks, and 128 of 95,414 compare points of the sign-off's rtl
+  crossing checks, and 128 of 95,413 compare points of the sign-off's rtl
   check rest on random cycles (the CRC state).
 - IR drop is fed over the block's M7 supply pins. The pitch of the die's M8
   straps is not stated, so the feed points where they cross are not modelled.
 - A die port sustains one read request per cycle only while the PHY returns
   each word within six cycles (interface, Die ports).
-- The hold-buffer share (5.6%) leaves little room under the 6% limit.
+- The project's own timing sessions read hold about 5 ps higher than the
+  sign-off command on the same layout, even with the same via resistances in
+  extraction (+7.6 against +2.4 ps at FF in shift). The flow aims at 8 ps to
+  cover it, and the cause is not found.
+- The Liberty views carry no OCV derate on their clock-to-output arcs, so the
+  chip must derate them or time the block flat (integration notes, Loading
+  the views). There is no shift-mode timing view.
+- An RTL assertion (`a_ack_gray_step`) fires at 1 ns in a Verilator build with
+  random initial values, before reset, so the bench does not run in that mode.
 
 ## Building
 
@@ -98,13 +123,18 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make early` | the sign-off's constraint and tap checks on the placed design |
 | `make check-floorplan` | the floorplan and scan rules on the placed design, and their failing case |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
-| `make own-checks` | clock trees, hold-fix account, SLVT share, scan shift and four-state reset checks |
-| `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' SDC, GDS and the pin order |
-| `make signoff` | the whole flow from a clean build, `signoff run signoff/nbr.toml`, and the own checks |
+| `make own-checks` | clock trees, hold-fix account and its table by class and corner, SLVT share, scan shift, four-state reset check and the clock-pair report |
+| `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' stand-alone SDC, black box, GDS, pin order and clock arrivals |
+| `make views-copy`, `make views-doc` | the text views into the committed `views/`, and their tables into the integration notes |
+| `make views-load` | the views loaded in a test die and timed against the block's own timing |
+| `make signoff` | the whole flow from a clean build, the views, `signoff run signoff/nbr.toml`, and the own checks |
 | `make model` | the Murphi models of the link and the port engine (outside CI) |
 
 Every stage stores a database in `build/nbr` and is redone only when the
-content of its inputs changes. The test command for CI is `bash .ci/run`.
+content of its inputs changes. The flow repeats exactly at its pinned thread
+counts, so a clean build rebuilds the committed views. The test command for
+CI is `bash .ci/run`. The tools are named, and their own options kept, in
+`tools/` only.
 
 ## Documents
 
@@ -120,14 +150,15 @@ content of its inputs changes. The test command for CI is `bash .ci/run`.
 ## RTL freeze
 
 The RTL is frozen as of commit 66a2827, the last change to `rtl/`, with
-`QUEUE_ENTRIES` at 4. The frozen outline is:
+`QUEUE_ENTRIES` at 4. The outline is frozen with it, set by the flow and held
+by the floorplan rule check and the sign-off's die-area goal:
 
 | Figure | Value |
 |---|---|
 | Die | 559.818 x 143.370 um (80,261 um2) |
 | Core | 555.498 x 139.050 um (77,242 um2) |
 | Utilization at the floorplan | 62.00%: standard cells 16,694 um2, taps 299 um2 and SRAMs 30,899 um2 of the scan-inserted netlist, over the core area |
-| Utilization of the final layout | 64.83% (after the clock trees, repair and hold buffers) |
+| Utilization of the final layout | 63.70% (after the clock trees, repair and hold buffers; layout of b33d0ba) |
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
