@@ -279,7 +279,9 @@ Murphi runs pass under make model.
      - Each pair is bounded by the lesser of the source period and two reader
        periods less the 60 ps skew limit (plan, Crossings). Only nand to core
        changes, to 1,368 ps.
-     - Sign-off slack of the clean-checkout run (run closure-1).
+     - Sign-off slack of the clean-checkout run signoff-5 (a max-delay path
+       of the slack check), and the own checks' clock-pair report on the
+       same build: 1,080.3 ps of slack at SS (run closure-1).
    * - F2
      - A link reset clears the error counters, whose Gray codes then change
        several bits at once, so a read around the reset could return a value
@@ -309,7 +311,9 @@ Murphi runs pass under make model.
        now mends only ends under the margin (0 ps on estimates, 5 ps on
        extracted wires), the SRAM clock chains are trimmed by resizing
        instead of whole stages, and port hold is timed 10 ps harder in the
-       flow only. 3,397 cells, 1.32%.
+       flow only. 3,397 cells, 1.32% (hold-1); 4,347 cells, 1.66% in the
+       signed-off layout, whose extraction takes the platform's via
+       resistances and whose extracted rounds aim at 8 ps (signoff-5).
      - Hold-fix account by class, round and corner (make own-checks).
        Run hold-1.
    * - F5

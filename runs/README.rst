@@ -39,6 +39,9 @@ the records (``.rst``) say what each decisive run taught us.
    signoff-ir-1, "ir and slack only, both pass", b33d0ba, +59.7, 0, "+2.4 (FF, shift)", , , , closure-1.rst
    signoff-4, "clean checkout, whole sign-off, FAIL (rebuilt only)", b33d0ba, +59.7, 0, "+2.4 (FF, shift)", , 0 (deck), "18,005", closure-1.rst
    own-checks-2, "own checks, all pass", b33d0ba, , , , , , , own-checks-2.txt
+   signoff-5, "clean checkout, whole sign-off, SIGNOFF PASS", 7ee19c1, +59.7, 0, "+2.4 (FF, shift)", , 0 (deck), "18,005", closure-1.rst
+   own-checks-3, "own checks, all pass", 7ee19c1, , , , , , , own-checks-3.txt
+   release-1, "release bars on the build of signoff-5, SIGNOFF PASS", 7ee19c1, +59.7, 0, "+2.4 (FF, shift)", , 0 (deck), "18,005", closure-1.rst
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

@@ -1,10 +1,11 @@
 closure-1: sign-off from a clean checkout
 =========================================
 
-Two whole sign-offs ran by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone with an empty build folder, on the frozen outline. Between them one
-partial sign-off (``--only ir,slack``) checked the fix on a layout of the same
-sources.
+Three whole sign-offs ran by ``make signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone with an empty build folder, on the frozen outline. Between the
+first two, one partial sign-off (``--only ir,slack``) checked the fix on a
+layout of the same sources. The third, signoff-5, gave SIGNOFF PASS, and the
+release run release-1 followed on its build.
 
 ============  =======  =======================================  ==================================
 Run           Commit   What ran                                 Verdict
@@ -12,6 +13,8 @@ Run           Commit   What ran                                 Verdict
 signoff-3     754fbfb  flow, views, whole sign-off, own checks  FAIL: hold in shift at FF, IR drop
 signoff-ir-1  b33d0ba  ir and slack on ``build/exp``            both pass
 signoff-4     b33d0ba  flow, views, whole sign-off, own checks  FAIL: rebuilt only
+signoff-5     7ee19c1  flow, views, whole sign-off, own checks  PASS, own checks pass
+release-1     7ee19c1  ``--release`` on the build of signoff-5  PASS, 30 checks, record 19 of 19
 ============  =======  =======================================  ==================================
 
 The flow repeats exactly at a pinned thread count: the clean build of
@@ -87,5 +90,37 @@ The constraints' new nand-to-core bound of 1,368 ps (finding F1) is met with
 1,080.3 ps of slack at SS in this layout (own-checks report of the clock
 pairs), and sign-off's slack check covers it as a max-delay path.
 
-Not checked: the release bars (``signoff run --release``) were not run on
-this build; see the README.
+signoff-5
+---------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a fresh clone of
+7ee19c1 (the first commit after b3a12a9; it changed records only) with an
+empty build folder: SIGNOFF PASS, 29 checks passed, and frozen, antenna,
+levels, faults and record not applicable (``signoff-5.txt``). The rebuilt
+check passed 11 of 11 items, so the committed views are those of this layout.
+The own checks all passed, each bad case failing as it must
+(``own-checks-3.txt``). Flow, views, sign-off and own checks took about 43 minutes
+together.
+
+Every figure equals signoff-4's: the flow repeats exactly at its pinned
+thread counts, and the ``runs/signoff.csv`` that ``--record`` wrote equals
+the committed one. Setup +59.7 ps at SS; hold +13.5, +13.1 and +2.4 ps at
+SS, TT and FF (shift; +3.6 ps at FF in func); IR drop 1.04% on VDD and 1.09%
+on VSS; die area 80,261 um2 against the goal of 80,260 to 80,262; hold cells
+4,347, 1.66% of the cell area; the nand-to-core bound met with 1,080.3 ps of
+slack at SS.
+
+release-1
+---------
+
+``signoff run signoff/nbr.toml --release --out build/signoff-release`` in the
+same clone, on the build that signoff-5 had just passed: SIGNOFF PASS, 30
+checks passed (``release-1.txt``). With ``--release`` the record check runs
+and held all 19 figures within 2% of ``runs/signoff.csv``. Every other check
+gave the same items as signoff-5, whose texts differ only in the output
+folder they name, and the same figures but the bench's simulation time (10.1
+against 13.0 s). Nothing is pending, since
+``signoff/`` holds no pending list. The run took 38 minutes.
+
+So commit 7ee19c1 is signed off from a clean checkout and passes the release
+bars: it is release 1.0.

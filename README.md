@@ -7,7 +7,7 @@ SerDes PCS as 128-bit words at 1.0 GHz each way, and eight flash PHY ports of
 (deframer with CRC-32 and sequence check, framer with a replay buffer of four
 SRAMs), a receive buffer of two SRAMs with per-port credits, a dispatch stage
 on the 1.4 GHz core clock, eight port engines with two staging SRAMs each, and
-an AXI4-Lite register block. It is one flat level, `nbr`, on ASAP7: 86,391
+an AXI4-Lite register block. It is one flat level, `nbr`, on ASAP7: 86,343
 synthesized cells and 22 SRAMs.
 
 ![Routed layout](doc/layout.png)
@@ -17,45 +17,46 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is not yet signed off from a clean checkout. The last whole run,
-signoff-4 (`make signoff` on an empty build of commit b33d0ba), passed 28
-checks and failed one: the rebuilt check, because the committed text views
-had not been copied again after the layout changed. They were rebuilt and
-committed at once, and the rebuilt check then passed on that build. Setup,
-hold in both modes at SS, TT and FF, IR drop, DRC, LVS and the project's own
-checks all pass there. The next clean-checkout run is the one to sign the
-block off. The RTL is frozen.
+The block is signed off. `make signoff` from a clean checkout of commit
+7ee19c1, with the build folder empty, gave SIGNOFF PASS (run signoff-5: 29
+checks passed, the die-area goal among them), and every one of the project's
+own checks passed on the same build. The release run on that build, run
+release-1, passed the release bars as well: SIGNOFF PASS, 30 checks, with
+the record of 19 figures held to `runs/signoff.csv`. Release 1.0 is that commit (see
+Release 1.0 below). The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the clean-checkout run signoff-4 and its own checks
-(commit b33d0ba, record closure-1 in `runs/`), and from the sizing run
-sizing-1. Setup is at SS with 5% OCV and uncertainty, hold at each corner,
-both in the func and shift modes, with extracted parasitics.
+Figures come from the clean-checkout run signoff-5 and its own checks
+(commit 7ee19c1, record closure-1 in `runs/`), and from the sizing run
+sizing-1. The layout of 7ee19c1 is that of b33d0ba (only views and records
+changed between them), and signoff-5 repeated every figure of signoff-4.
+Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
+func and shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-4, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.1 / +2.4 ps (FF in shift; +3.6 in func) | signoff-4, slack |
-| Host link budgets | 400 ps in and out | met | signoff-4, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-4, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-4, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.66% (4,347 cells, 300 um2) | signoff-4 own checks, hold account |
-| Insertion delay | at most 380 ps | 345.3 ps (clk_htx, SS) | signoff-4 own checks, clock trees |
-| Skew within each tree | at most 60 ps | 42.3 ps (clk_core, SS) | signoff-4 own checks, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 42.3 ps (SS) | signoff-4 own checks, clock trees |
-| SRAM clock advance | at most 20 ps | 18.8 ps (SS) | signoff-4 own checks, clock trees |
-| SLVT share | at most 28% of cells | 3.50% | signoff-4 own checks, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-4, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-4, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-4, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-4, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-4 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-4, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-5, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.1 / +2.4 ps (FF in shift; +3.6 in func) | signoff-5, slack |
+| Host link budgets | 400 ps in and out | met | signoff-5, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-5, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-5, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.66% (4,347 cells, 300 um2) | signoff-5 own checks, hold account |
+| Insertion delay | at most 380 ps | 345.3 ps (clk_htx, SS) | signoff-5 own checks, clock trees |
+| Skew within each tree | at most 60 ps | 42.3 ps (clk_core, SS) | signoff-5 own checks, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 42.3 ps (SS) | signoff-5 own checks, clock trees |
+| SRAM clock advance | at most 20 ps | 18.8 ps (SS) | signoff-5 own checks, clock trees |
+| SLVT share | at most 28% of cells | 3.50% | signoff-5 own checks, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-5, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-5, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-5, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-5, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-5 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-5, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-4 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-4, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-4, mutants |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-5 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-5, coverage |
+| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-5, mutants |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -79,10 +80,6 @@ views and their load test, and the project's own checks.
 
 Open:
 
-- A clean-checkout `make signoff` that gives SIGNOFF PASS: signoff-4 failed
-  only on the stale committed views, now rebuilt (run closure-1).
-- The release run (`signoff run signoff/nbr.toml --release` on the build of a
-  passing clean-checkout run) has not been made.
 - Two mutants survive (15 and 31 of the whole draw). Neither can be seen at
   the pins under the specification's clocks; the argument is in run
   mutants-4.
@@ -106,6 +103,26 @@ Open:
   the views). There is no shift-mode timing view.
 - An RTL assertion (`a_ack_gray_step`) fires at 1 ns in a Verilator build with
   random initial values, before reset, so the bench does not run in that mode.
+
+## Release 1.0
+
+Release 1.0 is commit 7ee19c1. A clean checkout of it, with the build folder
+empty, passed `make signoff` (run signoff-5) and then
+`signoff run signoff/nbr.toml --release` on the same build (run release-1):
+SIGNOFF PASS both times, with no item pending. The views that the chip
+receives:
+
+| View | Where | Built by |
+|---|---|---|
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | `views/`, committed; the sign-off's rebuilt check holds them equal to a fresh build | `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/nbr/views/` | `make views` |
+
+To rebuild them, check out the release commit, point `build` at an empty
+folder and run `make signoff` (about 45 minutes on 8 cores; `make views` alone
+once `make finish` has run). The flow repeats exactly at its pinned thread
+counts, so GDS, netlist and SPEF equal the ones that signoff-5 and release-1
+judged. `doc/integration.rst` says how to load them, with the pin order,
+clocks, resets, scan chains and the hold-fix account.
 
 ## Building
 
@@ -158,7 +175,7 @@ by the floorplan rule check and the sign-off's die-area goal:
 | Die | 559.818 x 143.370 um (80,261 um2) |
 | Core | 555.498 x 139.050 um (77,242 um2) |
 | Utilization at the floorplan | 62.00%: standard cells 16,694 um2, taps 299 um2 and SRAMs 30,899 um2 of the scan-inserted netlist, over the core area |
-| Utilization of the final layout | 63.70% (after the clock trees, repair and hold buffers; layout of b33d0ba) |
+| Utilization of the final layout | 63.70% (after the clock trees, repair and hold buffers; layout of b33d0ba and 7ee19c1, run signoff-5) |
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
