@@ -197,7 +197,7 @@ VIEW_TEXT    := nbr.lef nbr_SS.lib nbr_TT.lib nbr_FF.lib nbr_func.sdc nbr_shift.
 VIEW_FILES   := $(VIEW_TEXT) nbr.v nbr.spef nbr.gds
 VIEW_SCRIPTS := flow/views.tcl scripts/views_mode.tcl scripts/views_ports.tcl scripts/pin_order.py scripts/black_box.py
 
-.PHONY: views views-pins-bad views-copy views-doc views-load
+.PHONY: views views-pins-bad views-copy views-doc views-load drc-draws drc-windows drc-windows-bad
 
 # Two builds of the views must compare equal, so their sessions keep one
 # thread count.
@@ -286,6 +286,37 @@ signoff: $(VIEWS)/pin_order.txt
 	  signoff run signoff/nbr.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
+
+# DRC DRAWS
+# The sign-off's DRC runs on a random draw of the die's 10 um windows. Further
+# draws (--seed), each in an output folder of its own, run the same deck on
+# other windows of the same build; drc-windows then counts which windows all
+# the draws so far have covered, and fails on a window file it cannot place.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DIE_W = $(shell awk '/^set die_width/ {print $$3}' flow/nbr/config.tcl)
+DIE_H = $(shell awk '/^set die_height/ {print $$3}' flow/nbr/config.tcl)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+drc-draws:
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/nbr.toml --only drc --seed $$seed -j $(THREADS) --out build/signoff-drc-$$seed \
+	    > build/signoff-drc-$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' build/signoff-drc-$$seed.log)"; \
+	done; \
+	$(MAKE) drc-windows || status=1; \
+	exit $$status
+
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DIE_W) $(DIE_H) build/signoff-full $(wildcard build/signoff-drc-*/)
+
+# Two files of one draw on the same window must fail the count.
+drc-windows-bad:
+	rm -rf build/drc-windows-bad && mkdir -p build/drc-windows-bad/drc
+	cp build/signoff-full/drc/window0.gds build/drc-windows-bad/drc/window0.gds
+	cp build/signoff-full/drc/window0.gds build/drc-windows-bad/drc/window1.gds
+	@if $(KLAYOUT_PYTHON) scripts/drc_windows.py $(DIE_W) $(DIE_H) build/drc-windows-bad; then \
+	  echo "a window drawn twice in one draw passed the count"; exit 1; \
+	else echo "a window drawn twice in one draw failed the count, as it must"; fi
 
 clean:
 	rm -rf $(BUILD)

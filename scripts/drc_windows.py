@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Which 10 um windows of the die the sign-off command's DRC draws covered.
+
+Reads the window GDS files that each given sign-off output folder left in
+drc/, finds each window's place on the die's grid (the die cut evenly into
+as many columns and rows as 10 um windows need), and prints, per
+folder and for all folders together, how many of the grid's windows were
+drawn. Each window file holds the shapes of whatever touches its window, so
+its place is the one grid cell that holds all its via cuts (see place). It exits 1 when a window file cannot be placed, when two
+files of one draw land on the same grid cell, or when a folder holds no
+window files: a draw that cannot be counted is never counted as covered.
+
+    drc_windows.py DIE_W DIE_H OUTDIR [OUTDIR ...]
+
+Needs the klayout Python module.
+"""
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+GRID = 10.0
+HALO = 1.0
+# The via cut layers V1 to V8 of the kit's GDS layer map.
+VIA_LAYERS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}
+
+
+def place(path, nx, ny, cw, ch):
+    """The grid cell of one window file, or None when it is not clear.
+
+    A window file keeps whole every shape that touches the window and a
+    margin of about 0.6 um around it, so long wires, straps and cells run
+    past it, but the via cuts lie within that margin. The window is the one
+    grid cell whose box, grown by HALO, holds the extent of all via cuts.
+    None when the file has no via cut, or when no cell or more than one
+    holds them.
+    """
+    lay = db.Layout()
+    lay.read(path)
+    top = lay.top_cell()
+    ext = db.DBox()
+    for li in lay.layer_indexes():
+        info = lay.get_info(li)
+        if (info.layer, info.datatype) in VIA_LAYERS:
+            ext += top.dbbox_per_layer(li)
+    if ext.empty():
+        return None
+    fits = []
+    for ix in range(nx):
+        for iy in range(ny):
+            cell = db.DBox(ix * cw, iy * ch, (ix + 1) * cw, (iy + 1) * ch).enlarged(HALO, HALO)
+            if cell.contains(ext.p1) and cell.contains(ext.p2):
+                fits.append((ix, iy))
+    return fits[0] if len(fits) == 1 else None
+
+
+def main(argv):
+    if len(argv) < 4:
+        print(__doc__.strip().splitlines()[-3].strip())
+        return 2
+    die_w, die_h = float(argv[1]), float(argv[2])
+    nx, ny = math.ceil(die_w / GRID), math.ceil(die_h / GRID)
+    cw, ch = die_w / nx, die_h / ny
+    total = nx * ny
+    seen = set()
+    bad = False
+    for out in argv[3:]:
+        files = sorted(glob.glob(os.path.join(out, "drc", "window*.gds")))
+        if not files:
+            print(f"FAIL  {out}: no window files")
+            bad = True
+            continue
+        cells = set()
+        for f in files:
+            cell = place(f, nx, ny, cw, ch)
+            if cell is None:
+                print(f"FAIL  {f}: the window's place is not clear from its layers")
+                bad = True
+                continue
+            if cell in cells:
+                print(f"FAIL  {f}: a second window of this draw at grid cell {cell}")
+                bad = True
+            cells.add(cell)
+        new = len(cells - seen)
+        seen |= cells
+        print(f"{out}: {len(files)} window files, {len(cells)} grid cells, "
+              f"{new} not drawn before, {len(seen)} of {total} so far")
+    print(f"windows drawn: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+    return 1 if bad else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
