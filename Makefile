@@ -84,7 +84,7 @@ bench:
 	tests/run_bench.sh
 
 # CLOCK TREE
-CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl
+CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/extract.tcl scripts/extract.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/place.odb flow/cts.tcl $(CORNER_COMMON) $(FLOW_SDC)

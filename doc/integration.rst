@@ -267,11 +267,11 @@ views-load-1):
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
 ==========  ========  ========  ========  ================
-clk_core       318.1     250.0     214.9  no port budget
-clk_ctl        331.6     253.6     210.8  0.0 ps
-clk_hrx        325.2     251.0     210.5  0.0 ps
-clk_htx        335.1     259.4     218.6  0.1 ps
-clk_nand       316.0     245.9     208.7  0.3 ps
+clk_core       322.4     254.4     219.4  no port budget
+clk_ctl        331.8     253.8     211.0  0.1 ps
+clk_hrx        324.2     250.6     210.3  0.0 ps
+clk_htx        337.8     262.2     221.4  0.1 ps
+clk_nand       317.9     247.9     210.7  0.3 ps
 ==========  ========  ========  ========  ================
 
 .. end of generated table
@@ -283,7 +283,7 @@ In the shift mode:
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
 ==========  ========  ========  ========  ================
-clk_test       319.2     249.4     212.9  0.2 ps
+clk_test       322.2     252.6     216.1  0.1 ps
 ==========  ========  ========  ========  ================
 
 .. end of generated table
@@ -358,9 +358,9 @@ Round      Constraints         Parasitics             SS binds  TT binds  FF bin
 =========  ==================  =====================  ========  ========  ========  =====  ========  =======
 cts        func, scan_en free  placement estimate            0         0      1675   1675     129.1     0.72
 route      func, scan_en free  global-route estimate         0         0       326    326      27.5     0.15
-eco        func, scan_en free  extracted                     0         0      1339   1339      78.1     0.43
-eco_shift  shift               extracted                     0         0      1007   1007      65.0     0.36
-Total                                                        0         0      4347   4347     299.8     1.66
+eco        func, scan_en free  extracted                     0         0      1743   1743     102.1     0.57
+eco_shift  shift               extracted                     0         0      1224   1224      82.1     0.46
+Total                                                        0         0      4968   4968     340.9     1.89
 =========  ==================  =====================  ========  ========  ========  =====  ========  =======
 
 Hold cells of build/exp/final.odb by path class.
@@ -368,11 +368,11 @@ Hold cells of build/exp/final.odb by path class.
 ====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
 Path class                            cts  route  eco  eco_shift  SS binds  TT binds  FF binds  Cells  Area um2  Share %
 ====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
-SRAM inputs                           649     15  592         19         0         0      1275   1275      85.3     0.47
-Die-port, host and AXI inputs         456    115   79          2         0         0       652    652      53.4     0.30
-Scan stitch hops                      501    190  659         21         0         0      1371   1371      91.8     0.51
-Between domains, timed only in shift   59      0    4        965         0         0      1028   1028      67.7     0.38
-Other functional paths                 10      6    5          0         0         0        21     21       1.6     0.01
+SRAM inputs                           649     15  758         16         0         0      1438   1438      95.2     0.53
+Die-port, host and AXI inputs         456    115  102          0         0         0       673    673      54.6     0.30
+Scan stitch hops                      501    190  867         25         0         0      1583   1583     104.2     0.58
+Between domains, timed only in shift    0      0    0       1183         0         0      1183   1183      79.7     0.44
+Other functional paths                 69      6   16          0         0         0        91     91       7.2     0.04
 ====================================  ===  =====  ===  =========  ========  ========  ========  =====  ========  =======
 
 Binding corner and mode of the hold cells of build/exp/final.odb, and the final hold slack.
@@ -380,17 +380,17 @@ Binding corner and mode of the hold cells of build/exp/final.odb, and the final 
 ======  =====  ===========  ========  ===========  ===========
 Corner  Mode   Binds cells  Area um2  Hold WNS ps  Hold TNS ps
 ======  =====  ===========  ========  ===========  ===========
-SS      func             0       0.0         14.5          0.0
-SS      shift            0       0.0         14.5          0.0
-TT      func             0       0.0         13.6          0.0
-TT      shift            0       0.0         13.6          0.0
-FF      func          3114     214.7          8.1          0.0
-FF      shift         1233      85.0          7.6          0.0
+SS      func             0       0.0         13.4          0.0
+SS      shift            0       0.0         13.4          0.0
+TT      func             0       0.0         13.1          0.0
+TT      shift            0       0.0         13.1          0.0
+FF      func          3748     258.4          8.1          0.0
+FF      shift         1220      82.5          8.1          0.0
 ======  =====  ===========  ========  ===========  ===========
 
-Hold buffers and delay cells: 4347 cells, 299.8 um2 of 18005.2 um2 standard-cell area, 1.66% against the limit of 6%. SRAM clock delay: 0 stages, 0.0 um2, not counted as hold cells.
+Hold buffers and delay cells: 4968 cells, 340.9 um2 of 18046.5 um2 standard-cell area, 1.89% against the limit of 6%. SRAM clock delay: 0 stages, 0.0 um2, not counted as hold cells.
 
-1 data cells are timed only in shift at some corners and not at others. They are counted in the class of their binding corner.
+66 data cells are timed only in shift at some corners and not at others. They are counted in the class of their binding corner.
 
 5 hold cells are buffers that a later round resized to delay cells. They count in the round that resized them.
 

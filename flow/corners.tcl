@@ -30,15 +30,14 @@ proc reread_constraints {} {
   read_sdc $::flow_sdc
 }
 
-# Extracted wires go to the timer one corner at a time. A single read left the
-# fast corner's hold a few ps off.
+source [file join [file dirname [info script]] extract.tcl]
+
+# Extracted wires (OpenROAD's extraction, as sign-off's: flow/extract.tcl) go
+# to the timer one corner at a time. A single read left the fast corner's hold
+# a few ps off.
 proc extract_corners {stage} {
-  foreach {layer ohms} $::via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   set spef $::build_dir/$stage.spef
-  write_spef $spef
+  extract_spef $spef
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }

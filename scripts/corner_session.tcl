@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow nbr config.tcl]
+source [file join [file dirname [info script]] .. flow extract.tcl]
 
 set corner [string tolower $::env(CHECK_CORNER)]
 set database $::env(CHECK_DB)
@@ -36,10 +37,12 @@ foreach net [[[[ord::get_db] getChip] getBlock] getNets] {
 if {$routed} {
   set spef $::env(CHECK_SPEF)
   if {![file exists $spef]} {
-    foreach {layer ohms} $via_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef.part
-    file rename -force $spef.part $spef
+    # OpenROAD's extraction, as sign-off's (flow/extract.tcl).
+    if {[file extension $database] eq ".def"} {
+      extract_spef $spef $database
+    } else {
+      extract_spef $spef
+    }
   }
   read_spef $spef
   set parasitics "extracted ($spef)"

@@ -35,14 +35,14 @@ set_propagated_clock [all_clocks]
 # PORT BUDGET REFERENCES
 # Each budget counts from the clock's arrival at the register nearest the
 # mean arrival of its registers at every corner. Mean arrivals in ps.
-# clk_ctl: SS 331.6, TT 253.6, FF 210.8, reference register within 0.0 ps
-set clk_ctl_reference [get_pins {u_regs.u_counter_sync.meta[15]$_DFF_P_/CLK}]
-# clk_hrx: SS 325.2, TT 251.0, FF 210.5, reference register within 0.0 ps
-set clk_hrx_reference [get_pins {u_rx_fifo.entry[1][166]$_DFFE_PP_/CLK}]
-# clk_htx: SS 335.1, TT 259.4, FF 218.6, reference register within 0.1 ps
-set clk_htx_reference [get_pins {u_tx_link.htx_data[73]$_DFF_P_/CLK}]
-# clk_nand: SS 316.0, TT 245.9, FF 208.7, reference register within 0.3 ps
-set clk_nand_reference [get_pins {g_port[5].u_port.u_phy.u_gearbox_out.held[32]$_DFF_P_/CLK}]
+# clk_ctl: SS 331.8, TT 253.8, FF 211.0, reference register within 0.1 ps
+set clk_ctl_reference [get_pins {u_regs.write_data[24]$_DFFE_PP_/CLK}]
+# clk_hrx: SS 324.2, TT 250.6, FF 210.3, reference register within 0.0 ps
+set clk_hrx_reference [get_pins {u_rx_fifo.entry[0][375]$_DFFE_PP_/CLK}]
+# clk_htx: SS 337.8, TT 262.2, FF 221.4, reference register within 0.1 ps
+set clk_htx_reference [get_pins {u_tx_link.u_credit_sync.q[11]$_DFF_P_/CLK}]
+# clk_nand: SS 317.9, TT 247.9, FF 210.7, reference register within 0.3 ps
+set clk_nand_reference [get_pins {g_port[1].u_port.u_phy.u_gearbox_in.g_half[1].g_slot[1].held[17]$_DFF_P_/CLK}]
 
 # HOST LINK
 set hrx_inputs [get_ports {hrx_data[*] hrx_valid}]

@@ -32,8 +32,8 @@ set_propagated_clock [all_clocks]
 # PORT BUDGET REFERENCES
 # Each budget counts from the clock's arrival at the register nearest the
 # mean arrival of its registers at every corner. Mean arrivals in ps.
-# clk_test: SS 319.2, TT 249.4, FF 212.9, reference register within 0.2 ps
-set clk_test_reference [get_pins {g_port[0].u_port.u_program_fifo.entry[0][101]$_DFFE_PP_/CLK}]
+# clk_test: SS 322.2, TT 252.6, FF 216.1, reference register within 0.1 ps
+set clk_test_reference [get_pins {g_port[1].u_port.u_program_fifo.entry[0][76]$_DFFE_PP_/CLK}]
 
 # PORTS
 set test_inputs [all_inputs -no_clocks]
