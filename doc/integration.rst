@@ -10,7 +10,8 @@ the die is sized to the package, and the flow sets it rather than deriving it.
 What the block does at its pins is in the Mistigris-NBR interface. How it is
 built, including the pins by edge and the port budgets, is in the
 Mistigris-NBR plan. The figures below are from the clean-checkout sign-off
-run closure-1 and its own checks, unless a row names another run.
+run signoff-6 and its own checks (record closure-2), unless a row names
+another run.
 
 Pins and sides
 --------------
@@ -51,16 +52,16 @@ pins included, with extracted wires and without derates:
 ==========  ========  ========  ========
 Clock       SS (ps)   TT (ps)   FF (ps)
 ==========  ========  ========  ========
-clk_core    342.7     271.3     234.8
-clk_ctl     341.6     262.9     219.9
-clk_hrx     333.9     257.3     215.6
-clk_htx     345.3     268.2     226.7
-clk_nand    338.3     267.9     231.9
+clk_core    345.7     274.6     238.4
+clk_ctl     342.6     263.8     220.8
+clk_hrx     332.6     256.7     215.5
+clk_htx     348.6     271.9     230.4
+clk_nand    341.1     270.7     234.6
 ==========  ========  ========  ========
 
-The limit is 380 ps. Skew within a tree is at most 42.3 ps, and over
-clk_core and clk_ctl together 42.3 ps (both at SS, limit 60 ps). Each SRAM is
-clocked at most 18.8 ps ahead of the registers that drive it (limit 20 ps).
+The limit is 380 ps. Skew within a tree is at most 44.0 ps, and over
+clk_core and clk_ctl together 44.0 ps (both at SS, limit 60 ps). Each SRAM is
+clocked at most 18.0 ps ahead of the registers that drive it (limit 20 ps).
 
 clk_core and clk_ctl
 ~~~~~~~~~~~~~~~~~~~~
@@ -71,16 +72,18 @@ Any offset between the two pins adds to the paths between the domains. The
 worst slack of those paths, both ways and at every corner, sets how far the
 chip may let the edges drift apart at the pins:
 
-* clk_ctl may arrive up to 37 ps after clk_core. The hold of paths from
-  clk_core into clk_ctl at FF binds (37.9 ps of slack), ahead of the setup of
-  paths from clk_ctl into clk_core at SS (48.0 ps).
-* clk_ctl may arrive up to 15 ps before clk_core. The hold of paths from
-  clk_ctl into clk_core at FF binds (15.5 ps of slack).
+* clk_ctl may arrive up to 40 ps after clk_core. The hold of paths from
+  clk_core into clk_ctl at FF binds (40.7 ps of slack), ahead of the setup of
+  paths from clk_ctl into clk_core at SS (58.9 ps).
+* clk_ctl may arrive up to 9 ps before clk_core. The hold of paths from
+  clk_ctl into clk_core at FF binds (9.5 ps of slack).
 
 The slacks already count the 8 ps hold uncertainty and the 5% derates of the
-constraints. They come from the project's clock-pair report, which read hold
-about 5 ps higher than the sign-off command on the paths that both report
-(run closure-1), so the chip should keep that much in hand.
+constraints. They come from the project's clock-pair report, which reads the
+same extracted wires as the sign-off command (run hold-gap-1). Release 1.0
+allowed 37 and 15 ps here, from a report that read hold about 5 ps high; the
+early limit is now the tighter one, so a chip built to release 1.0's figures
+must be checked against these.
 
 Every other pair of clocks is treated as asynchronous and needs no relation.
 
@@ -154,8 +157,8 @@ Figure                                      Value
 Block area (die)                            559.818 x 143.370 um
 Power at the workload (TT)                  209.9 mW (estimate)
 Static IR drop (limit 3% per rail)          1.04% VDD, 1.09% VSS (estimate)
-Clock insertion delay per clock pin         at most 345.3 ps at SS (see Clocks)
-Hold cells                                  4,347, 1.66% of cell area (limit 6%)
+Clock insertion delay per clock pin         at most 348.6 ps at SS (see Clocks)
+Hold cells                                  4,968, 1.89% of cell area (limit 6%)
 Scan chains                                 16, of 1,910 or 1,911 flops, 5 lockup latches
 ==========================================  ==========================================
 
@@ -178,7 +181,7 @@ In the table, a bus written ``[0:31]`` runs from bit 0 in the
 west to bit 31 in the east, and x is the centre of the first and the last pin.
 
 The table is generated from the final DEF by ``scripts/pin_order.py`` in
-``make views`` and copied here by ``make views-doc`` (run views-load-1). The
+``make views`` and copied here by ``make views-doc`` (run views-load-2). The
 same script holds the LEF to the DEF. ``pin_order.txt`` among the views lists
 every pin of the block with its edge, layer and position.
 
@@ -260,7 +263,7 @@ model would add the clock pins' driver to every arc.
 Mean arrival of each clock's registers, midway between early and late
 arrival with the 5% derates, with the constraints' drivers, and the largest
 distance of the reference register from it over the three corners (run
-views-load-1):
+views-load-2):
 
 .. generated from views/arrivals_func.rst by make views-doc
 
@@ -292,16 +295,14 @@ Parasitics
 ~~~~~~~~~~
 
 ASAP7 gives one set of extraction rules, so there is one SPEF for all three
-corners, and the TT and FF sessions read the file that the func session wrote.
-We found that the extraction follows the Liberty loaded in its session: the
-three SPEFs that earlier sessions wrote at SS, TT and FF each split some
-coupling capacitances and wire resistances at other nodes (124 lines of 5.8
-million between SS and TT, 1,016 between SS and FF), with the same totals.
-The thread count does not matter: four and eight threads gave the same file.
-The func session extracts with all three corners loaded, as the flow's final
-session does, and its SPEF equals the flow's own ``final.spef``. Two builds of
-the views on the same database gave identical text views, netlist and SPEF
-(run views-load-1).
+corners. The func session of ``make views`` has OpenROAD extract it from the
+final DEF with the same RC rules, via resistances and process corner as the
+sign-off command (``scripts/extract.tcl``), and the TT and FF sessions read
+that file. It equals the sign-off's SPEF of the same layout in every line but
+the date, which it leaves empty. Release 1.0's SPEF came from the router's own
+extraction, which gave 9.6% more capacitance (run hold-gap-1). Two builds of
+the views on the same database gave identical text views, netlist, GDS and
+SPEF (run views-load-2).
 
 Loading the views
 ~~~~~~~~~~~~~~~~~
@@ -317,17 +318,17 @@ the block's own timing of the same paths on the routed database with the
 SPEF.
 
 * Input setup and hold checks agree with the block's within 0.1 ps at every
-  corner. Clock tree latencies agree exactly with the block's taken without
-  derates. Through the model, the sinks of clk_core and clk_ctl together
-  span 56.1 ps at SS, 37.3 at TT and 31.2 at FF (limit 60 ps), from the
-  earliest early to the latest late arrival.
+  corner. Clock tree latencies agree with the block's taken without
+  derates within 0.1 ps. Through the model, the sinks of clk_core and clk_ctl
+  together span 54.9 ps at SS, 43.8 at TT and 41.8 at FF (limit 60 ps), from
+  the earliest early to the latest late arrival.
 * The model's clock tree paths and clock-to-output arcs carry no OCV derate,
   while its setup and hold checks do. As written, it therefore reads output
-  slack from 6.4 ps less to 12.6 ps more than the block's own (both at SS).
+  slack from 8.4 ps less to 8.3 ps more than the block's own (both at SS).
   The block's own timing also credits the clock path that the launching
   register shares with the reference register, which the model cannot.
 * With the 5% cell derates of the constraints applied to the model, as to
-  any cell, output slack reads 8.8 to 35.9 ps less than the block's own and
+  any cell, output slack reads 11.7 to 37.2 ps less than the block's own and
   never more, and the input checks do not change. The chip should time the
   block so, or flat with the netlist and SPEF.
 
@@ -336,7 +337,7 @@ model, if inputs or latencies differ from the block's by more than 1 ps or
 outputs by more than 20 ps, or if the derated model reads more slack on any
 interface than the block.
 
-The figures are from run views-load-1.
+The figures are from run views-load-2.
 
 Hold-fix account
 ----------------
@@ -346,8 +347,8 @@ session a corner and mode, and each is put in the round that inserted it, the
 path class that it mends and the corner where the hold slack through it is
 least. Every cell binds at FF. The tables below are the output of
 ``scripts/hold_table.py`` (``make own-checks``) on the layout of commit
-b33d0ba, copied unchanged. The clean-checkout run of the same commit gave the
-same database (run closure-1).
+9dcdb5a, copied unchanged. The clean-checkout run of the same commit,
+signoff-6, gave the same database (record closure-2).
 
 .. generated by scripts/hold_table.py in make own-checks, copied unchanged
 

@@ -43,8 +43,10 @@ the records (``.rst``) say what each decisive run taught us.
    own-checks-3, "own checks, all pass", 7ee19c1, , , , , , , own-checks-3.txt
    release-1, "release bars on the build of signoff-5, SIGNOFF PASS", 7ee19c1, +59.7, 0, "+2.4 (FF, shift)", , 0 (deck), "18,005", closure-1.rst
    hold-gap-1, "own hold account read with sign-off's SPEF", 7ee19c1, , , "+2.2 (FF, shift)", , , , hold-gap-1.rst
-   hold-gap-1 (flow), "GDS, extraction by OpenROAD", "sources of the next commit", +50.5, 0, "+7.9 (FF)", , 0, "18,047", hold-gap-1.rst
-   views-load-2, "views built twice, loaded in a test die", "layout of hold-gap-1 (flow)", , , , , , , views-load-2.rst
+   hold-gap-1 (flow), "GDS, extraction by OpenROAD", 9dcdb5a, +50.5, 0, "+7.9 (FF)", , 0, "18,047", hold-gap-1.rst
+   views-load-2, "views built twice, loaded in a test die", 9dcdb5a, , , , , , , views-load-2.rst
+   signoff-6, "clean checkout, whole sign-off, SIGNOFF PASS", 9dcdb5a, +59.7, 0, "+8.1 (FF)", , 0 (deck), "18,046", closure-2.rst
+   own-checks-4, "own checks, all pass", 9dcdb5a, , , , , , , own-checks-4.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

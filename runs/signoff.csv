@@ -3,16 +3,16 @@ nbr,bench_ack_turnaround_ns,8.861
 nbr,bench_link_rx_busy_pct,100
 nbr,bench_link_tx_busy_pct,100
 nbr,bench_port_word_pct,100
-nbr,cell_area_um2,18005.2
+nbr,cell_area_um2,18046.5
 nbr,core_area_um2,77242
 nbr,die_area_um2,80261.1
 nbr,excepted_endpoints,7674
 nbr,exceptions,32
-nbr,hold_slack_ns,0.002437
+nbr,hold_slack_ns,0.008057
 nbr,max_delays_ns,6.176
 nbr,period_ns,0.714
-nbr,power_mw,209.893
-nbr,setup_slack_ns,0.059694
+nbr,power_mw,209.901
+nbr,setup_slack_ns,0.059666
 nbr,synth_cells,86343
 nbr,timed_endpoints,129904
-nbr,wire_length_um,1.00148e+06
+nbr,wire_length_um,1.00196e+06

@@ -94,10 +94,12 @@ Open:
   straps is not stated, so the feed points where they cross are not modelled.
 - A die port sustains one read request per cycle only while the PHY returns
   each word within six cycles (interface, Die ports).
-- The project's own timing sessions read hold about 5 ps higher than the
-  sign-off command on the same layout, even with the same via resistances in
-  extraction (+7.6 against +2.4 ps at FF in shift). The flow aims at 8 ps to
-  cover it, and the cause is not found.
+- In release 1.0 the project's own timing read hold about 5 ps higher than
+  the sign-off command, because the router's extraction gave 9.6% more
+  capacitance than the sign-off's (run hold-gap-1). From 9dcdb5a on, every
+  extraction runs in OpenROAD as the sign-off's does; the remaining
+  difference on the own hold account is 0.2 ps at FF in shift (+2.2 against
+  +2.4 ps on the layout of 7ee19c1), not traced.
 - The Liberty views carry no OCV derate on their clock-to-output arcs, so the
   chip must derate them or time the block flat (integration notes, Loading
   the views). There is no shift-mode timing view.
