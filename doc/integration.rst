@@ -400,7 +400,10 @@ Hold buffers and delay cells: 4968 cells, 340.9 um2 of 18046.5 um2 standard-cell
 Status
 ------
 
-The whole sign-off of the clean-checkout run signoff-4 passed every check but
-the rebuilt check of the committed views, which were stale and have since
-been rebuilt (run closure-1). The block is signed off once a clean-checkout
-run gives SIGNOFF PASS. The release run has not been made.
+These notes describe release 1.1 (commit 826b9fc, sources of 9dcdb5a). A
+clean checkout of it passed the whole sign-off (run signoff-6) and the
+release bars on the same build (run release-2), both with SIGNOFF PASS and
+nothing pending, and the project's own checks passed there (record
+closure-2). Release 1.0 (commit 7ee19c1, record closure-1) kept only 2.4 ps of
+hold at FF and allowed clk_ctl to lead clk_core by 15 ps; a chip that took
+it should move to 1.1, whose pins, LEF and black box are the same.

@@ -10,6 +10,7 @@ more hold cells), so it was signed off again from a clean checkout.
 Run           Commit   What ran                                 Verdict
 ============  =======  =======================================  ==================================
 signoff-6     9dcdb5a  flow, views, whole sign-off, own checks  PASS, own checks pass
+release-2     826b9fc  ``--release`` on the build of signoff-6  PASS, 30 checks, record 19 of 19
 ============  =======  =======================================  ==================================
 
 signoff-6
@@ -50,3 +51,28 @@ chip timing of a block 4 to 6 ps worse on hold than the block alone. The
 clock-pair report now reads the sign-off's wires too, and allows clk_ctl to
 lead clk_core by 9 ps at the pins, not 15 (integration notes, clk_core and
 clk_ctl). ``runs/signoff.csv`` holds this run's figures.
+
+release-2
+---------
+
+Commit 826b9fc adds the records of signoff-6 to 9dcdb5a, its
+``runs/signoff.csv`` among them, and changes no source. The clone of
+signoff-6 was brought to it by ``git pull``, and
+``signoff run signoff/nbr.toml --release --out build/signoff-release`` ran on
+the build that signoff-6 had just passed: SIGNOFF PASS, 30 checks passed
+(``release-2.txt``). The record check held all 19 figures within 2% of
+``runs/signoff.csv``. Every other check gave the same items as signoff-6 once
+the output folder in their texts is set aside, and the same figures but the
+bench's simulation time (15.8 against 14.0 s). Nothing is pending. The run
+took 39 minutes.
+
+So 826b9fc, with the sources of 9dcdb5a, is signed off from a clean checkout
+and passes the release bars: it is release 1.1, and the README names it.
+
+CI rehearsal
+------------
+
+``bash .ci/run`` with HOME unset, in a fresh clone of 826b9fc with an empty
+build folder, beside release-2: 7 passed, 0 failed, in about 25 minutes (the
+flow 1,034 s, up from about 10 minutes before the extraction moved, partly
+from the runs beside it).

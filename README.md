@@ -17,46 +17,49 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off. `make signoff` from a clean checkout of commit
-7ee19c1, with the build folder empty, gave SIGNOFF PASS (run signoff-5: 29
-checks passed, the die-area goal among them), and every one of the project's
-own checks passed on the same build. The release run on that build, run
-release-1, passed the release bars as well: SIGNOFF PASS, 30 checks, with
-the record of 19 figures held to `runs/signoff.csv`. Release 1.0 is that commit (see
-Release 1.0 below). The RTL is frozen.
+The block is signed off and released. `make signoff` from a clean checkout
+of commit 9dcdb5a, with the build folder empty, gave SIGNOFF PASS (run
+signoff-6: 29 checks passed, the die-area goal among them), and every one of
+the project's own checks passed on the same build. The release run on that
+build (run release-2, on 826b9fc, which adds only the records of signoff-6)
+passed the release bars as well: SIGNOFF PASS, 30 checks, with the record of
+19 figures held to `runs/signoff.csv`. That is release 1.1 (see Releases
+below). Release 1.0, commit 7ee19c1, passed the same two runs (signoff-5,
+release-1) but kept only 2.4 ps of hold at FF, because the flow's extraction
+read hold about 5 ps high (run hold-gap-1). The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the clean-checkout run signoff-5 and its own checks
-(commit 7ee19c1, record closure-1 in `runs/`), and from the sizing run
-sizing-1. The layout of 7ee19c1 is that of b33d0ba (only views and records
-changed between them), and signoff-5 repeated every figure of signoff-4.
+Figures come from the clean-checkout run signoff-6 and its own checks
+(commit 9dcdb5a, record closure-2 in `runs/`), and from the sizing run
+sizing-1. Release 1.0's figures (signoff-5, commit 7ee19c1) are in record
+closure-1; closure-2 sets the two side by side.
 Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
 func and shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-5, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.1 / +2.4 ps (FF in shift; +3.6 in func) | signoff-5, slack |
-| Host link budgets | 400 ps in and out | met | signoff-5, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-5, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-5, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.66% (4,347 cells, 300 um2) | signoff-5 own checks, hold account |
-| Insertion delay | at most 380 ps | 345.3 ps (clk_htx, SS) | signoff-5 own checks, clock trees |
-| Skew within each tree | at most 60 ps | 42.3 ps (clk_core, SS) | signoff-5 own checks, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 42.3 ps (SS) | signoff-5 own checks, clock trees |
-| SRAM clock advance | at most 20 ps | 18.8 ps (SS) | signoff-5 own checks, clock trees |
-| SLVT share | at most 28% of cells | 3.50% | signoff-5 own checks, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-5, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-5, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-5, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-5, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-5 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-5, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-6, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.2 / +8.1 ps (FF in func and shift) | signoff-6, slack |
+| Host link budgets | 400 ps in and out | met | signoff-6, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-6, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-6, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.89% (4,968 cells, 341 um2) | signoff-6 own checks, hold account |
+| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | signoff-6 own checks, clock trees |
+| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | signoff-6 own checks, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | signoff-6 own checks, clock trees |
+| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | signoff-6 own checks, clock trees |
+| SLVT share | at most 28% of cells | 3.48% | signoff-6 own checks, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-6, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-6, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-6, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-6, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-6 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-6, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-5 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-5, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-5, mutants |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-6 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-6, coverage |
+| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-6, mutants |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -76,7 +79,8 @@ M1 to M3, B1 and F1 to F5), the Murphi models of the link and the port
 engine, the full RTL, the twelve-run testbench with its reference model, the
 constraints of both modes, the flow from synthesis to GDS on the frozen
 outline with scan, clock trees, routing and the hold ECO rounds, the hand-off
-views and their load test, and the project's own checks.
+views and their load test, the project's own checks, and the sign-off from a
+clean checkout with the release bars (releases 1.0 and 1.1).
 
 Open:
 
@@ -97,22 +101,34 @@ Open:
 - In release 1.0 the project's own timing read hold about 5 ps higher than
   the sign-off command, because the router's extraction gave 9.6% more
   capacitance than the sign-off's (run hold-gap-1). From 9dcdb5a on, every
-  extraction runs in OpenROAD as the sign-off's does; the remaining
-  difference on the own hold account is 0.2 ps at FF in shift (+2.2 against
-  +2.4 ps on the layout of 7ee19c1), not traced.
+  extraction runs in OpenROAD as the sign-off's does, and on release 1.1 the
+  own hold account reads +8.1 ps at FF in both modes where sign-off reads
+  +8.06 ps. On the layout of 7ee19c1 the own account read 0.2 ps less than
+  sign-off at FF in shift with the same SPEF (+2.2 against +2.4 ps); that
+  difference is not traced.
+- The GDS carries the date of writing in its cell headers, so two builds of
+  the same commit are equal in every other byte but not byte for byte.
 - The Liberty views carry no OCV derate on their clock-to-output arcs, so the
   chip must derate them or time the block flat (integration notes, Loading
   the views). There is no shift-mode timing view.
 - An RTL assertion (`a_ack_gray_step`) fires at 1 ns in a Verilator build with
   random initial values, before reset, so the bench does not run in that mode.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 7ee19c1. A clean checkout of it, with the build folder
-empty, passed `make signoff` (run signoff-5) and then
-`signoff run signoff/nbr.toml --release` on the same build (run release-1):
-SIGNOFF PASS both times, with no item pending. The views that the chip
-receives:
+| Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
+|---|---|---|---|---|---|
+| 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
+| 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
+
+The chip should take release 1.1. Against 1.0 it changes no RTL, outline,
+pin or scan chain. Its layout has 621 more hold cells, the Liberty views,
+both stand-alone SDCs and the clock arrivals were rebuilt from it, its SPEF is
+the sign-off's own extraction, and clk_ctl may lead clk_core at the pins by
+9 ps, not 15 (integration notes, clk_core and clk_ctl). The LEF, black box
+and pin order are unchanged (run views-load-2).
+
+The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
@@ -120,11 +136,12 @@ receives:
 | GDS, final netlist, SPEF (one for all corners) | `build/nbr/views/` | `make views` |
 
 To rebuild them, check out the release commit, point `build` at an empty
-folder and run `make signoff` (about 45 minutes on 8 cores; `make views` alone
+folder and run `make signoff` (about an hour on 8 cores; `make views` alone
 once `make finish` has run). The flow repeats exactly at its pinned thread
-counts, so GDS, netlist and SPEF equal the ones that signoff-5 and release-1
-judged. `doc/integration.rst` says how to load them, with the pin order,
-clocks, resets, scan chains and the hold-fix account.
+counts: the DEF, netlist, SPEF and text views equal the ones that the release
+runs judged byte for byte, and the GDS differs only in the dates in its cell
+headers. `doc/integration.rst` says how to load the views, with the pin
+order, clocks, resets, scan chains and the hold-fix account.
 
 ## Building
 
@@ -177,7 +194,7 @@ by the floorplan rule check and the sign-off's die-area goal:
 | Die | 559.818 x 143.370 um (80,261 um2) |
 | Core | 555.498 x 139.050 um (77,242 um2) |
 | Utilization at the floorplan | 62.00%: standard cells 16,694 um2, taps 299 um2 and SRAMs 30,899 um2 of the scan-inserted netlist, over the core area |
-| Utilization of the final layout | 63.70% (after the clock trees, repair and hold buffers; layout of b33d0ba and 7ee19c1, run signoff-5) |
+| Utilization of the final layout | 63.75% (after the clock trees, repair and hold buffers; layout of 9dcdb5a, run signoff-6) |
 
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
