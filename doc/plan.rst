@@ -901,16 +901,16 @@ is unknown after reset. Setup and hold are met in both modes, func and shift.
 ==========================================  ===========================  ======================  =================
 Target                                      Limit                        Checked by              Result
 ==========================================  ===========================  ======================  =================
-Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         +25.5 ps
-Hold at SS, TT and FF                       no negative slack            sign-off timing         +14.3 ps (FF)
+Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         +59.7 ps
+Hold at SS, TT and FF                       no negative slack            sign-off timing         +8.1 ps (FF)
 Host link in and out                        400 ps                       sign-off timing         met
 Die ports in and out                        750 ps                       sign-off timing         met
 AXI4-Lite in and out                        785 ps                       sign-off timing         met
-Hold buffers and delay cells                at most 6% of cell area      hold-fix account        5.60%
-Insertion delay                             at most 380 ps               clock-tree script       360.8 ps
-Skew, each tree and clk_core to clk_ctl     at most 60 ps                clock-tree script       44.6 ps
-SLVT share                                  at most 28% of cells         project script          3.45%
-Static IR drop                              at most 3% per rail          sign-off ir             2.28%
+Hold buffers and delay cells                at most 6% of cell area      hold-fix account        1.89%
+Insertion delay                             at most 380 ps               clock-tree script       348.6 ps
+Skew, each tree and clk_core to clk_ctl     at most 60 ps                clock-tree script       44.0 ps
+SLVT share                                  at most 28% of cells         project script          3.48%
+Static IR drop                              at most 3% per rail          sign-off ir             1.09%
 Utilization                                 62% at the start             floorplan check         62.00%
 ACK turnaround (ack_turnaround_ns)          at most 16 ns                ack run                 8.86 ns
 Link RX busy (link_rx_busy_pct)             at least 100                 workload run            100
@@ -918,8 +918,8 @@ Link TX busy (link_tx_busy_pct)             at least 100                 workloa
 Port words (port_word_pct)                  at least 100                 workload run            100
 ==========================================  ===========================  ======================  =================
 
-The results are from the whole sign-off run signoff-2 and the own checks of
-run own-checks-1, on the final layout. The IR figure and the SRAM paths rest
+The results are from the clean-checkout sign-off run signoff-6 and the own
+checks of run own-checks-4, on the layout of release 1.1 (commit 9dcdb5a). The IR figure and the SRAM paths rest
 on the SRAM's typical-only view and 4 mW each, so they are estimates.
 
 The workload run's figures are these:
