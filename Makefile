@@ -307,7 +307,7 @@ drc-draws:
 	exit $$status
 
 drc-windows:
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DIE_W) $(DIE_H) build/signoff-full $(wildcard build/signoff-drc-*/)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(BUILD)/final.def $(DIE_W) $(DIE_H) build/signoff-full $(wildcard build/signoff-drc-*/)
 
 # Two files of one draw on the same window must fail the count.
 drc-windows-bad:

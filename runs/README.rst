@@ -47,6 +47,7 @@ the records (``.rst``) say what each decisive run taught us.
    views-load-2, "views built twice, loaded in a test die", 9dcdb5a, , , , , , , views-load-2.rst
    signoff-6, "clean checkout, whole sign-off, SIGNOFF PASS", 9dcdb5a, +59.7, 0, "+8.1 (FF)", , 0 (deck), "18,046", closure-2.rst
    own-checks-4, "own checks, all pass", 9dcdb5a, , , , , , , own-checks-4.txt
+   drc-draws-1, "sign-off's DRC on 13 further draws, all pass", "9dcdb5a (build of signoff-6)", , , , , 0 (deck), , drc-draws-1.rst
    release-2, "release bars on the build of signoff-6, SIGNOFF PASS", "826b9fc (sources of 9dcdb5a)", +59.7, 0, "+8.1 (FF)", , 0 (deck), "18,046", closure-2.rst
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for

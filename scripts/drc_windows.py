@@ -10,13 +10,18 @@ its place is the one grid cell that holds all its via cuts (see place). It exits
 files of one draw land on the same grid cell, or when a folder holds no
 window files: a draw that cannot be counted is never counted as covered.
 
-    drc_windows.py DIE_W DIE_H OUTDIR [OUTDIR ...]
+    drc_windows.py [--def FINAL.DEF] DIE_W DIE_H OUTDIR [OUTDIR ...]
+
+With --def, it also prints how much of each window the SRAM macros cover,
+for the windows drawn and not drawn, and a map of the die (north on top):
+'#' drawn, 's' not drawn and over half under SRAMs, 'o' not drawn otherwise.
 
 Needs the klayout Python module.
 """
 import glob
 import math
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -56,7 +61,41 @@ def place(path, nx, ny, cw, ch):
     return fits[0] if len(fits) == 1 else None
 
 
+def sram_boxes(def_path, master="fakeram_256x128", size=(16.72, 84.0)):
+    """Outlines of the SRAM macros placed in a DEF (N, S, FN or FS only)."""
+    boxes = []
+    pattern = re.compile(master + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (N|S|FN|FS) ;")
+    scale = None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            found = pattern.search(line)
+            if found:
+                if scale is None:
+                    raise SystemExit(f"FAIL  {def_path}: no UNITS line before the components")
+                x, y = int(found.group(1)) / scale, int(found.group(2)) / scale
+                boxes.append((x, y, x + size[0], y + size[1]))
+    if not boxes:
+        raise SystemExit(f"FAIL  {def_path}: no {master} placed")
+    return boxes
+
+
+def sram_share(boxes, ix, iy, cw, ch):
+    area = 0.0
+    for x0, y0, x1, y1 in boxes:
+        w = min(x1, (ix + 1) * cw) - max(x0, ix * cw)
+        h = min(y1, (iy + 1) * ch) - max(y0, iy * ch)
+        if w > 0 and h > 0:
+            area += w * h
+    return area / (cw * ch)
+
+
 def main(argv):
+    def_path = None
+    if len(argv) > 2 and argv[1] == "--def":
+        def_path = argv[2]
+        argv = argv[:1] + argv[3:]
     if len(argv) < 4:
         print(__doc__.strip().splitlines()[-3].strip())
         return 2
@@ -88,6 +127,24 @@ def main(argv):
         print(f"{out}: {len(files)} window files, {len(cells)} grid cells, "
               f"{new} not drawn before, {len(seen)} of {total} so far")
     print(f"windows drawn: {len(seen)} of {total} ({100.0 * len(seen) / total:.1f}%)")
+    if def_path:
+        boxes = sram_boxes(def_path)
+        bands = {}
+        rows = []
+        for iy in reversed(range(ny)):
+            row = ""
+            for ix in range(nx):
+                share = sram_share(boxes, ix, iy, cw, ch)
+                band = min(int(share * 5), 4)
+                drawn = (ix, iy) in seen
+                bands.setdefault(band, [0, 0])[0 if drawn else 1] += 1
+                row += "#" if drawn else ("s" if share > 0.5 else "o")
+            rows.append(row)
+        print("SRAM share of the window   drawn   not drawn")
+        for band in sorted(bands):
+            low, high = 20 * band, 20 * band + 20
+            print(f"{low:3d} to {high:3d}%{'':15s}{bands[band][0]:5d}   {bands[band][1]:9d}")
+        print("\n".join(rows))
     return 1 if bad else 0
 
 

@@ -88,7 +88,11 @@ Open:
   the pins under the specification's clocks; the argument is in run
   mutants-4.
 - The DRC deck runs on 168 of the die's 840 windows, as the sign-off command
-  draws them, so most of the die has not been checked by it.
+  draws them. With 13 further draws (`make drc-draws`, run drc-draws-1) it
+  has run on 539 windows of release 1.1's layout, all clean. 301 were never
+  drawn: 184 lie mostly under SRAMs, and 111 hold standard-cell rows (mostly
+  the sparse strip south of the port engines' SRAMs and the die's west and
+  east edges).
 - The SRAMs have typical timing views only; their paths and power are
   estimates.
 - The equivalence proof runs with scan held off and without glitch or
