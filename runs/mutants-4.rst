@@ -7,9 +7,10 @@ the control draw. We worked out what each one changes at the pins. Two can be
 seen there, and the bench now has a case for each. The other two cannot be
 seen under the specified clocks, and the reasons are given below.
 
-Every case was first tried against a hand-made copy of the mutant in a copy
-of the RTL under ``build/bench-helper``, then confirmed by the sign-off run in
-``signoff-mutants-4.txt`` (output folder ``build/signoff-bench-helper``).
+Every case was first tried against a hand-made copy of the mutant, in a
+scratch copy of the RTL kept for the mutant copies, then confirmed by the
+sign-off run in ``signoff-mutants-4.txt``, which had an output folder of its
+own.
 
 Caught
 ------
