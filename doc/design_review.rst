@@ -5,7 +5,9 @@ Before design work, the plan was reviewed by reviewers who had only the
 requirements and the plan and who worked concrete cases through it. Rows R1
 to R13 are the findings on the first plan, and rows S1 to S6 those on its
 revision. Rows F1 to F5 are the findings of the review of the first signed-off
-layout.
+layout. Rows E1 to E7 are the findings on the plan of ECO 1 (counter reads
+across a link reset), read against the requirements before the patch was
+written by a reviewer with no part in the change.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -293,7 +295,8 @@ Murphi runs pass under make model.
        recognizes a value to keep (a LINK_STATUS of 1 read right after).
      - resets_link run, every counter read in mid-count across rst_hrx_n and
        rst_core_n pulses, up to the first clk_ctl edge after the release.
-       Seen failing with a patch that breaks the clear.
+       Seen failing with a patch that breaks the clear. ECO 1 (release 1.2)
+       removes the window itself (rows E1 to E7).
    * - F3
      - Four surviving mutants (15, 31, 91, 105) were said to be invisible at
        the pins, with no trace written.
@@ -324,3 +327,83 @@ Murphi runs pass under make model.
      - Rows added. The plan (Clock trees and cells) says which sinks each
        figure takes, and that the 60 ps limit is held to the per-tree figure.
      - The run table.
+   * - E1
+     - The plan counted F1 and R1 from clk_ctl edges at the pins and allowed a
+       slip only for a pin edge within a setup time before an edge. The real
+       window follows the delay from each pin into the clk_ctl synchronizer
+       against the clock's latency, and goes both ways. A fall of rst_nand_n
+       400 ps before an edge reaches the first plain flop 907 ps later at SS
+       and is taken one edge late, so a read at that F3 returned the old
+       count. A rise of rst_core_n 150 ps after an edge is still taken by it.
+     - serious
+     - F1 and R1 are now the edges that take the pin edges, so the read table
+       is exact. The interface states, for each pin, the window of pin times
+       around a clk_ctl edge inside which either edge can take it, from the
+       layout at SS, TT and FF, each well under one period. The sign-off
+       does not time through the synchronizer's clear and set arcs, so an
+       SDC bound would not hold the fall path; an own check holds it.
+     - make check-reset-windows on both layouts (fails on windows 20 ps
+       narrower than the stated ones).
+   * - E2
+     - The safety argument compared pin times. What matters is whether a
+       mixed sample can be taken at the clk_ctl edge before the one that
+       takes the fall, which depends on the difference between the delays
+       into the clk_hrx and the clk_ctl synchronizers. The argument also
+       needs clk_hrx to run during the reset.
+     - minor
+     - The plan derives the margin from those delays (two clk_hrx periods
+       less the difference and the latencies). The layout gives at least
+       1,620 ps at SS, and the interface conditions the windows on the clocks
+       running as the integration notes require.
+     - make check-reset-windows reports the margin for each pin and fails
+       under 1,000 ps.
+   * - E3
+     - The bench could not see the fault that the ECO removes. The
+       synchronizer has no delay in simulation, so release 1.1 never read a
+       mixed value there, and reads hit F2, F3, R12 and R13 only by chance.
+       With no errors after the release, R12 and R13 both read 0 and a slip
+       at the release stays unseen.
+     - serious
+     - The resets_link run times reads at the edges around the fall and the
+       release, and counts errors right after the clk_hrx release so that
+       R13 differs from R12. A crossing-skew test, outside the sign-off's
+       bench because it reaches inside the design, gives each changed Gray
+       bit its own delay so that a clear can be sampled mixed.
+     - resets_link run (fails on release 1.1 for each pin). make
+       eco1-crossing (fails on release 1.1 with a value never held, passes
+       on the ECO). make eco1-hold-mutants (holds one cycle early or late
+       must fail).
+   * - E4
+     - The plan let a hold repair raise the cell bound after the run, and the
+       allowance for nets that the router opens was not derived.
+     - minor
+     - No hold cells are expected: the new paths at FF run through QN, two
+       buffers and an AND gate, well above the 8 ps uncertainty and 13 ps of
+       clk_ctl skew. The bounds stay as set before the first run (96 cells,
+       0 removed, 200 nets) and a miss goes on the pending list. The trial
+       run gave 85, 0 and 170.
+     - The sign-off's frozen figures against the goals of the ECO's
+       configuration, and the hold account.
+   * - E5
+     - The layout steps read timing before extraction, with the router's
+       extraction, which read hold about 5 ps high (run hold-gap-1).
+     - minor
+     - The ECO stage reads setup and hold on OpenROAD's extraction, as the
+       flow's rounds do.
+     - Own hold account on the ECO layout, and the sign-off's slack check.
+   * - E6
+     - The integration notes, row F2 and the README still gave the old rule,
+       and the interface said that rst_ctl_n returns every register to its
+       reset value, though the counters are not cleared by it.
+     - minor
+     - Those documents now give the ECO's rule, and the interface says that
+       rst_ctl_n leaves the counters unchanged.
+     - The documents only. No bench case yet reads a nonzero counter across
+       a rst_ctl_n pulse (listed as open in the README).
+   * - E7
+     - The patched bench ran only in make signoff, so a change that breaks
+       the patch would go unseen until a full run.
+     - minor
+     - CI runs the sign-off's lock, design and bench checks on the ECO's
+       configuration.
+     - CI log.

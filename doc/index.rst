@@ -9,3 +9,5 @@ Mistigris-NBR documents
   what it receives.
 * Mistigris-NBR design review (design_review.rst): the faults found in the plan
   and where each is covered.
+* Mistigris-NBR ECO 1 (eco.rst): the change that makes counter reads across a
+  link reset safe, made on release 1.1's layout and released as 1.2.
