@@ -275,16 +275,21 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 	exit $$status
 
 # SIGN-OFF
-# The views first, since the sign-off holds the committed ones to them. Then
-# the whole sign-off and the project's own checks, which both run even when
-# the first fails; the target fails if either does. SIGNOFF_FLAGS = --record
-# renews runs/signoff.csv.
+# The views of release 1.1 and of ECO 1 first, since the sign-off holds the
+# committed ones to them. Then, for each layout, the whole sign-off and the
+# project's own checks, and the check that release 1.1 rebuilt exactly. Each
+# runs even when one before it fails, and the target fails if any does.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(VIEWS)/pin_order.txt
+signoff: $(VIEWS)/pin_order.txt eco1-views
 	@status=0; \
 	  signoff run signoff/nbr.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) release-rebuild || status=1; \
+	  $(MAKE) eco1-views-same || status=1; \
+	  signoff run signoff/nbr_eco1.toml --out build/signoff-eco1 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco1-own-checks || status=1; \
 	  exit $$status
 
 # DRC DRAWS
@@ -323,3 +328,4 @@ clean:
 
 include scripts/checks.mk
 include tools/equiv.mk
+include eco/eco1.mk

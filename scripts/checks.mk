@@ -10,11 +10,12 @@ SCAN_DEF      ?= $(BUILD)/final.def
 SCAN_CHAINS   ?= $(BUILD)/reports/scan_chains.txt
 HOLD_ROUNDS   ?= $(foreach stage,cts route eco eco_shift,$(BUILD)/$(stage).def)
 
-OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x clock-pairs
+OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x clock-pairs \
+             check-reset-windows
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions
 
-$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions: THREADS = 4
+$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions: THREADS = 4
 
 need = @for file in $(1); do test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
 
@@ -161,8 +162,10 @@ check-scan-bad:
 	else echo "FAIL  the broken chain was not caught"; exit 1; fi
 
 # RESET
+RESET_PATCH ?=
+
 check-reset-x: check-reset-x-bad
-	scripts/reset_xcheck.sh $(CHECKS)/reset
+	scripts/reset_xcheck.sh $(CHECKS)/reset $(RESET_PATCH)
 
 # The patch takes the reset off dpN_die, and exactly those eight pins must fail.
 check-reset-x-bad:
@@ -173,3 +176,31 @@ check-reset-x-bad:
 	  && [ $$(grep -c ' dp[0-7]_die$$' $(CHECKS)/reset_bad.log) -eq 8 ] \
 	  && [ $$(grep -cE '^ +[0-9]+ +[1-9][0-9]* ' $(CHECKS)/reset_bad.log) -eq 8 ]; then echo "missing reset caught, as it must be"; \
 	else echo "FAIL  the missing reset was not caught"; exit 1; fi
+
+# LINK RESET WINDOWS
+# The window of each link reset pin against clk_ctl, at every corner, must lie
+# inside the one that the interface states (Registers, Global registers).
+RESET_WINDOWS = $(CHECKS)/reset_windows
+
+reset-window-sessions:
+	$(call need,$(CLOCK_TREE_DB))
+	$(call fresh_spef,$(CLOCK_TREE_DB))
+	@rm -rf $(RESET_WINDOWS) && mkdir -p $(RESET_WINDOWS); status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CLOCK_TREE_DB) CHECK_SPEF=$(call spef,$(CLOCK_TREE_DB)) \
+	  CHECK_REPORT=$(RESET_WINDOWS)/$$corner.txt \
+	    $(RUN_ROUTER) scripts/reset_windows.tcl > $(RESET_WINDOWS)/$$corner.log 2>&1 || status=1; \
+	  grep '^FAIL' $(RESET_WINDOWS)/$$corner.log; \
+	  test -f $(RESET_WINDOWS)/$$corner.txt || { tail -5 $(RESET_WINDOWS)/$$corner.log; echo "FAIL  no reset windows at $$corner"; status=1; }; \
+	done; exit $$status
+
+check-reset-windows: check-reset-windows-bad
+	python3 scripts/reset_windows.py --interface doc/interface.rst $(RESET_WINDOWS)
+
+# Windows narrower than the layout gives must fail on every pin edge.
+check-reset-windows-bad: reset-window-sessions
+	@python3 scripts/reset_windows.py --interface tests/cases/reset_windows_tight.rst $(RESET_WINDOWS) \
+	  > $(CHECKS)/reset_windows_bad.log 2>&1; status=$$?; cat $(CHECKS)/reset_windows_bad.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL  rst_.* window .* outside the stated' $(CHECKS)/reset_windows_bad.log) -eq 8 ]; then \
+	  echo "narrow windows caught on all 8 pin edges, as they must be"; \
+	else echo "FAIL  the narrow windows were not caught (exit $$status)"; exit 1; fi

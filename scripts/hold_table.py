@@ -12,7 +12,10 @@ ROUND_FACTS = {
     "route": ("func, scan_en free", "global-route estimate"),
     "eco": ("func, scan_en free", "extracted"),
     "eco_shift": ("shift", "extracted"),
+    "eco1": ("ECO 1 edit, no repair", "extracted"),
 }
+# A functional ECO's stage database, where one is given, is a fifth round.
+ECO_ROUND = "eco1"
 CLASSES = ("sram", "port", "scan", "shift_only", "functional")
 CLASS_TITLES = {
     "sram": "SRAM inputs",
@@ -162,10 +165,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--classes", required=True, help="folder of <corner>-<mode>.txt class files")
     parser.add_argument("--account", required=True, help="folder of the hold account rows")
-    parser.add_argument("--rounds", nargs=4, required=True, metavar="DEF", help="cts, route, eco and eco_shift DEF")
+    parser.add_argument("--rounds", nargs="+", required=True, metavar="DEF",
+                        help="cts, route, eco and eco_shift DEF, and the ECO 1 edit's DEF where there is one")
     parser.add_argument("--database", required=True, help="the final database, for the captions")
     parser.add_argument("--output", help="write the tables here as well")
     options = parser.parse_args()
+    global ROUNDS
+    if len(options.rounds) == len(ROUNDS) + 1:
+        ROUNDS = ROUNDS + (ECO_ROUND,)
+    elif len(options.rounds) != len(ROUNDS):
+        raise InputError(f"{len(options.rounds)} round databases given, {len(ROUNDS)} or {len(ROUNDS) + 1} expected")
 
     sessions = {}
     delays = {}
