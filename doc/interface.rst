@@ -414,24 +414,38 @@ Offset   Name               Type  Reset             Contents
 =======  =================  ====  ================  ============================================
 
 The counters wrap at 16 bits, are cleared by a link reset, and reach the
-register within 8 clk_ctl cycles of the event. Each counter crosses into
-clk_ctl as a Gray code that moves one step at a time, except for the clear by
-a link reset, which can change several of its bits at once. A counter read
-whose address is taken (arvalid and arready high) in the 10 clk_ctl cycles
-after any link reset pin falls can therefore return a value v that is neither
-the count nor 0. Every 1 in the Gray code of v (v XOR v >> 1) is also a 1 in the
-Gray code of a count that the counter held in the last two clk_hrx cycles
-before the clear. Such a value is below the next power of two above that
-count: a count of 5 can read as any value from 0 to 7, and a count of 4 as 0,
-3, 4 or 7. A read taken before the pin falls returns the count, and one taken
-after those 10 cycles returns the errors counted since the clear.
+register within 8 clk_ctl cycles of the event. rst_ctl_n leaves them
+unchanged. Each counter crosses into clk_ctl as a Gray code that moves one
+step at a time, except for the clear, and the register copies read 0 while a
+link reset holds them. Around a link reset a counter read therefore returns
+the count before the clear, 0, or the errors counted since the clear (each a
+value that the counter held, at the latency above). Which one depends on the
+clk_ctl edge at which the read's address is taken (arvalid and arready high):
 
-Software must not use a counter value read in that window. Where it cannot
-tell when a link reset pin falls, it keeps a counter value only if a
-LINK_STATUS read whose address is taken within 8 clk_ctl cycles after the
-counter's returns 1. A link reset clears the link-up bit together with the
-counters, and the link stays down for far longer than those 8 cycles (see
-`Link initialization`_).
+=====================  ==========================================
+Address taken at       Read returns
+=====================  ==========================================
+F2 or earlier          the count before the clear
+F3 to R12              0
+R13 or later           the errors counted since the clear
+=====================  ==========================================
+
+F1 is the clk_ctl edge that takes the fall of the first link reset pin to
+fall, and R1 the edge that takes the rise of the last one to rise, counting
+rising edges of clk_ctl. The windows below bound these edges for each pin, in
+ps from a rising edge E of clk_ctl at the pins (a negative time is before E).
+A pin edge before its window is taken by E, one after it by the edge after E,
+and one inside it by either. The windows hold at every corner while the
+clocks run as the integration notes require.
+
+==========  ==============  ==============
+Pin         Fall window ps  Rise window ps
+==========  ==============  ==============
+rst_core_n  -170 to 110     80 to 310
+rst_hrx_n   -110 to 140     110 to 350
+rst_htx_n   -200 to 100     60 to 280
+rst_nand_n  -650 to -100    -330 to 20
+==========  ==============  ==============
 
 Port registers
 ~~~~~~~~~~~~~~
