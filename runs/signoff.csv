@@ -16,3 +16,20 @@ nbr,setup_slack_ns,0.059666
 nbr,synth_cells,86343
 nbr,timed_endpoints,129904
 nbr,wire_length_um,1.00196e+06
+nbr-eco1,bench_ack_turnaround_ns,8.861
+nbr-eco1,bench_link_rx_busy_pct,100
+nbr-eco1,bench_link_tx_busy_pct,100
+nbr-eco1,bench_port_word_pct,100
+nbr-eco1,cell_area_um2,18054.1
+nbr-eco1,core_area_um2,77242
+nbr-eco1,die_area_um2,80261.1
+nbr-eco1,excepted_endpoints,7674
+nbr-eco1,exceptions,32
+nbr-eco1,hold_slack_ns,0.008057
+nbr-eco1,max_delays_ns,6.176
+nbr-eco1,period_ns,0.714
+nbr-eco1,power_mw,209.902
+nbr-eco1,setup_slack_ns,0.059345
+nbr-eco1,synth_cells,86518
+nbr-eco1,timed_endpoints,129904
+nbr-eco1,wire_length_um,1.00235e+06
