@@ -49,6 +49,14 @@ the records (``.rst``) say what each decisive run taught us.
    own-checks-4, "own checks, all pass", 9dcdb5a, , , , , , , own-checks-4.txt
    drc-draws-1, "sign-off's DRC on 13 further draws, all pass", "9dcdb5a (build of signoff-6)", , , , , 0 (deck), , drc-draws-1.rst
    release-2, "release bars on the build of signoff-6, SIGNOFF PASS", "826b9fc (sources of 9dcdb5a)", +59.7, 0, "+8.1 (FF)", , 0 (deck), "18,046", closure-2.rst
+   eco1 (trial), "ECO 1 layout edit and sign-off on a working build, all but record pass", a57162a, +59.3, 0, "+8.1 (FF)", , 0 (deck), "18,054", eco1-1.rst
+   views-load-3, "ECO 1 views loaded in a test die", a57162a, , , , , , , views-load-3.rst
+   signoff-7, "clean checkout, release 1.1 rebuilt exactly, SIGNOFF PASS", a57162a, +59.7, 0, "+8.1 (FF)", , 0 (deck), "18,046", signoff-7.txt
+   own-checks-5, "own checks on release 1.1's layout, all pass", a57162a, , , , , , , own-checks-5.txt
+   signoff-eco1-1, "clean checkout, ECO 1, SIGNOFF PASS", a57162a, +59.3, 0, "+8.1 (FF)", , 0 (deck), "18,054", eco1-1.rst
+   own-checks-eco1-1, "own checks on the ECO layout, all pass", a57162a, , , , , , , own-checks-eco1-1.txt
+   eco1-tests-1, "ECO bench on release 1.1, crossing skew, hold mutants", a57162a, , , , , , , eco1-tests-1.txt
+   release-3, "ECO 1 release bars on the build of signoff-eco1-1, SIGNOFF PASS", "09900a0 (sources of a57162a)", +59.3, 0, "+8.1 (FF)", , 0 (deck), "18,054", eco1-1.rst
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off
