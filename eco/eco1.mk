@@ -84,6 +84,11 @@ eco1-views-copy: eco1-views
 	mkdir -p views/eco1
 	cd $(ECO_VIEWS) && cp $(VIEW_TEXT) $(CURDIR)/views/eco1/
 
+# The generated tables of the integration notes, from the ECO's views.
+eco1-views-doc:
+	python3 scripts/doc_tables.py doc/integration.rst views/eco1/pin_order.rst views/eco1/arrivals_func.rst \
+	  views/eco1/arrivals_shift.rst
+
 # OWN CHECKS ON THE ECO LAYOUT
 # The four-state reset check runs on the patched RTL.
 eco1-own-checks: eco1
