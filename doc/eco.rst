@@ -39,7 +39,7 @@ around a clk_ctl edge at the pins inside which either of two edges can take
 it. A fall goes through the stage flops' clears and the hold flop's set to the
 first plain flop (up to 908 ps for rst_nand_n at SS), and a rise reaches the
 stage flop's clear pin directly, so the windows differ by pin and by edge.
-Each is under 550 ps wide, well inside the 1,428 ps period, so the ambiguity
+Each is at most 550 ps wide, well inside the 1,428 ps period, so the ambiguity
 is one edge. These rows replace the software rule of release 1.1.
 
 Design
@@ -131,8 +131,9 @@ Figure              Bound    Derivation
 cells_added         96       80 AND gates, at most 16 buffers
 cells_removed       0        nothing is removed (fill aside)
 nets_rerouted       200      80 old D nets, 80 new D nets, the QN net and
-                             at most 16 buffer nets, with room for 23 that
-                             the router opens beside them
+                             at most 16 buffer nets (177), and 23 more for
+                             nets that the router opens beside them, a
+                             round allowance (the first run opened 4)
 ==================  =======  ============================================
 
 No hold cells are expected. The new paths run from QN of the reset flop
@@ -148,8 +149,9 @@ Sign-off
 limits unchanged. Its design file names the patched sources, ``files.synth``
 the resynthesized netlist, and its ``[frozen]`` table starts from release
 1.1's final DEF and keeps the pins, the pin order, the outline, the placement
-and the clock tree. Every ``except`` gives its reason. The bounds above are
-goals of that configuration.
+and the clock tree. It needs no ``except``: the sign-off does not count the
+fill that the edit takes out and puts back as removed cells. The bounds above
+are goals of that configuration.
 
 ``make signoff`` from a clean checkout builds release 1.1, runs the sign-off
 and the own checks on it, then builds the ECO and runs its sign-off and the
@@ -181,6 +183,8 @@ Tests
 Hand-off
 --------
 
-The views are rebuilt from the ECO layout. LEF and pin order must not change.
-The chip reloads the netlist, the SPEF, the Liberty views and the GDS.
+The views are rebuilt from the ECO layout (``make eco1-views``) and
+committed in ``views/eco1``. LEF and pin order must not change, and ``make
+signoff`` compares them with release 1.1's. The chip reloads the netlist, the
+SPEF, the Liberty views, the stand-alone func SDC and the GDS.
 Release 1.1 stays the chip's release until the ECO's release run passes.

@@ -901,7 +901,7 @@ is unknown after reset. Setup and hold are met in both modes, func and shift.
 ==========================================  ===========================  ======================  =================
 Target                                      Limit                        Checked by              Result
 ==========================================  ===========================  ======================  =================
-Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         +59.7 ps
+Setup at SS, 0.63 V, 100 C, 5% OCV          no negative slack            sign-off timing         +59.3 ps
 Hold at SS, TT and FF                       no negative slack            sign-off timing         +8.1 ps (FF)
 Host link in and out                        400 ps                       sign-off timing         met
 Die ports in and out                        750 ps                       sign-off timing         met
@@ -918,9 +918,11 @@ Link TX busy (link_tx_busy_pct)             at least 100                 workloa
 Port words (port_word_pct)                  at least 100                 workload run            100
 ==========================================  ===========================  ======================  =================
 
-The results are from the clean-checkout sign-off run signoff-6 and the own
-checks of run own-checks-4, on the layout of release 1.1 (commit 9dcdb5a). The IR figure and the SRAM paths rest
-on the SRAM's typical-only view and 4 mW each, so they are estimates.
+The results are from the clean-checkout sign-off run signoff-eco1-1 and its
+own checks (own-checks-eco1-1), on the layout of release 1.2, which is release
+1.1's (commit 9dcdb5a) with ECO 1. Release 1.1 read the same but for setup
+(+59.7 ps). The IR figure and the SRAM paths rest on the SRAM's typical-only
+view and 4 mW each, so they are estimates.
 
 The workload run's figures are these:
 

@@ -17,49 +17,54 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off and released. `make signoff` from a clean checkout
-of commit 9dcdb5a, with the build folder empty, gave SIGNOFF PASS (run
-signoff-6: 29 checks passed, the die-area goal among them), and every one of
-the project's own checks passed on the same build. The release run on that
-build (run release-2, on 826b9fc, which adds only the records of signoff-6)
-passed the release bars as well: SIGNOFF PASS, 30 checks, with the record of
-19 figures held to `runs/signoff.csv`. That is release 1.1 (see Releases
-below). Release 1.0, commit 7ee19c1, passed the same two runs (signoff-5,
-release-1) but kept only 2.4 ps of hold at FF, because the flow's extraction
-read hold about 5 ps high (run hold-gap-1). The RTL is frozen.
+The block is signed off and released. The current release is 1.2: release
+1.1's routed layout with ECO 1, a functional change that makes a counter read
+across a link reset return only the count before the clear, 0 or the count
+since (interface, Registers, Global registers; plan of the change in
+`doc/eco.rst`). `make signoff` from a clean checkout of commit a57162a,
+with the build folder empty, rebuilt release 1.1's database byte for byte,
+gave SIGNOFF PASS for it (run signoff-7) and for the ECO's configuration
+(run signoff-eco1-1), and every one of the project's own checks passed on
+both layouts. The release run of the ECO's configuration on that build (run
+release-3) passed the release bars. Release 1.1 (commit 826b9fc, runs
+signoff-6 and release-2) and 1.0 (7ee19c1) are listed under Releases below.
+The RTL of `rtl/` is frozen at release 1.1; the ECO lives in `eco/` as
+patches and a layout edit.
 
 ## Targets and results
 
-Figures come from the clean-checkout run signoff-6 and its own checks
-(commit 9dcdb5a, record closure-2 in `runs/`), and from the sizing run
-sizing-1. Release 1.0's figures (signoff-5, commit 7ee19c1) are in record
-closure-1; closure-2 sets the two side by side.
-Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
-func and shift modes, with extracted parasitics.
+Figures are those of release 1.2, from the clean-checkout run of the ECO's
+configuration, signoff-eco1-1, and its own checks (own-checks-eco1-1, record
+eco1-1 in `runs/`), and from the sizing run sizing-1. Release 1.1's figures
+(signoff-6, record closure-2) differ only where a row says so. Setup is at SS
+with 5% OCV and uncertainty, hold at each corner, both in the func and shift
+modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.7 ps at SS (func) | signoff-6, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.2 / +8.1 ps (FF in func and shift) | signoff-6, slack |
-| Host link budgets | 400 ps in and out | met | signoff-6, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-6, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-6, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.89% (4,968 cells, 341 um2) | signoff-6 own checks, hold account |
-| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | signoff-6 own checks, clock trees |
-| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | signoff-6 own checks, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | signoff-6 own checks, clock trees |
-| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | signoff-6 own checks, clock trees |
-| SLVT share | at most 28% of cells | 3.48% | signoff-6 own checks, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-6, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-6, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-6, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-6, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4) | sizing-1, signoff-6 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-6, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.3 ps at SS (func; 1.1: +59.7) | signoff-eco1-1, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.2 / +8.1 ps (FF in func and shift) | signoff-eco1-1, slack |
+| Host link budgets | 400 ps in and out | met | signoff-eco1-1, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-eco1-1, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-eco1-1, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.89% (4,968 cells, 341 um2; the ECO added none) | own-checks-eco1-1, hold account |
+| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-eco1-1, clock trees |
+| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | own-checks-eco1-1, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-eco1-1, clock trees |
+| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-eco1-1, clock trees |
+| SLVT share | at most 28% of cells | 3.48% | own-checks-eco1-1, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-eco1-1, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-eco1-1, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-eco1-1, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-eco1-1, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); the patched RTL 86,518 | sizing-1, signoff-eco1-1 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-eco1-1, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-6 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% | signoff-6, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-6, mutants |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-eco1-1 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% (patched RTL) | signoff-eco1-1, coverage |
+| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) (patched RTL) | signoff-eco1-1, mutants |
+| ECO 1 held to release 1.1 | pins, pin order, outline, placement and clock tree unchanged | 0 changes in each | signoff-eco1-1, frozen |
+| ECO 1 bounds, set from the patch | at most 96 cells added, 0 removed, 200 nets rerouted | 85 added, 0 removed, 170 rerouted | signoff-eco1-1, goals |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -80,7 +85,9 @@ engine, the full RTL, the twelve-run testbench with its reference model, the
 constraints of both modes, the flow from synthesis to GDS on the frozen
 outline with scan, clock trees, routing and the hold ECO rounds, the hand-off
 views and their load test, the project's own checks, and the sign-off from a
-clean checkout with the release bars (releases 1.0 and 1.1).
+clean checkout with the release bars (releases 1.0 and 1.1), and ECO 1 on
+release 1.1's layout with its plan, review rows E1 to E7, bench, sign-off and
+release bars (release 1.2).
 
 Open:
 
@@ -117,35 +124,64 @@ Open:
   the views). There is no shift-mode timing view.
 - An RTL assertion (`a_ack_gray_step`) fires at 1 ns in a Verilator build with
   random initial values, before reset, so the bench does not run in that mode.
+- ECO 1: the windows in which a link reset pin's edge may be taken by either
+  of two clk_ctl edges rest on the layout and on the project's own check
+  (`make check-reset-windows`). The sign-off does not time through the reset
+  synchronizer's clear and set arcs, and the constraints' bounds on the reset
+  pins (714 to 1,666 ps) alone would allow a slip of two edges.
+- ECO 1: the bench's counter check has not run with real delays on a
+  netlist. Some rises that it places 0.2 to 0.45 ns after a clk_ctl edge lie
+  inside the rise windows of rst_core_n, rst_hrx_n and rst_htx_n, where a
+  netlist with delays could take R1 one edge early. Its R13 rule assumes
+  that the clk_hrx side leaves reset exactly 12 clk_hrx edges after the rise,
+  where the interface promises at least eight cycles.
+- ECO 1: no bench case reads a nonzero counter across a rst_ctl_n pulse,
+  which the interface says leaves the counters unchanged. The early hold
+  mutant reads the reset synchronizer across the hierarchy, so it runs in
+  simulation only. On release 1.1 the crossing-skew test stops at the bench's
+  limit of 20 errors, after three of the four pins.
+- ECO 1 moved the worst setup path at SS to one from the register block
+  (59.3 ps, 0.3 ps less than release 1.1's worst); the change was not traced.
 
 ## Releases
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
+| 1.2 | 09900a0 (sources of a57162a) | signoff-7 (1.1 rebuilt) and signoff-eco1-1 (ECO 1), SIGNOFF PASS | release-3 (ECO 1), SIGNOFF PASS | +8.1 ps | ECO 1: counter reads across a link reset |
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
 | 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
 
-The chip should take release 1.1. Against 1.0 it changes no RTL, outline,
-pin or scan chain. Its layout has 621 more hold cells, the Liberty views,
-both stand-alone SDCs and the clock arrivals were rebuilt from it, its SPEF is
-the sign-off's own extraction, and clk_ctl may lead clk_core at the pins by
-9 ps, not 15 (integration notes, clk_core and clk_ctl). The LEF, black box
-and pin order are unchanged (run views-load-2).
+The chip should take release 1.2. Against 1.1 it changes what a counter read
+around a link reset returns and nothing else at the pins or in the registers.
+Its layout is release 1.1's with 85 cells added (80 AND gates and 5 buffers),
+none moved or removed, and 170 nets rerouted. The chip must reload the
+netlist, the SPEF, the GDS, the Liberty views (which move by at most 0.3 ps)
+and the stand-alone func SDC (its clk_ctl reference register changed). The
+LEF, pin order, black box, shift SDC and scan chains are unchanged (run
+views-load-3). Release 1.1's views stay in `views/`; software for a chip with
+release 1.1 keeps its counter rule.
 
 The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
-| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | `views/`, committed; the sign-off's rebuilt check holds them equal to a fresh build | `make views`, then `make views-copy` |
-| GDS, final netlist, SPEF (one for all corners) | `build/nbr/views/` | `make views` |
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | `views/eco1/` (release 1.2) and `views/` (release 1.1), committed; the sign-off's rebuilt checks hold them equal to a fresh build | `make eco1-views-copy`; `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make eco1-views`, `make views` |
 
 To rebuild them, check out the release commit, point `build` at an empty
-folder and run `make signoff` (about an hour on 8 cores; `make views` alone
-once `make finish` has run). The flow repeats exactly at its pinned thread
-counts: the DEF, netlist, SPEF and text views equal the ones that the release
-runs judged byte for byte, and the GDS differs only in the dates in its cell
-headers. `doc/integration.rst` says how to load the views, with the pin
-order, clocks, resets, scan chains and the hold-fix account.
+folder and run `make signoff`. From a clean checkout of a57162a it took
+1 h 39 min (5,950 s) here (run signoff-7 and signoff-eco1-1: 15 cores, 47 GB, eight
+threads, nothing else running), of which each whole sign-off took about
+35 minutes (2,190 s for release 1.1, 2,004 s for ECO 1) and the flows, views and own checks the rest. The time follows the
+cores' speed and load: a clean-checkout run of af22e47, which had one
+sign-off where there are now two, took 1 h 46 min on another 15-core
+machine, with the sign-off's routing check alone about 28 min. `make views`
+alone takes a few minutes once `make finish` has run. The flow repeats
+exactly at its pinned thread counts: the DEF, netlist, SPEF and text views
+equal the ones that the release runs judged byte for byte, and the GDS
+differs only in the dates in its cell headers. `doc/integration.rst` says
+how to load the views, with the pin order, clocks, resets, scan chains and
+the hold-fix account.
 
 ## Building
 
@@ -163,11 +199,17 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make early` | the sign-off's constraint and tap checks on the placed design |
 | `make check-floorplan` | the floorplan and scan rules on the placed design, and their failing case |
 | `make equiv` | the equivalence proof of the last netlist against the RTL |
-| `make own-checks` | clock trees, hold-fix account and its table by class and corner, SLVT share, scan shift, four-state reset check and the clock-pair report |
+| `make own-checks` | clock trees, hold-fix account and its table by class and corner, SLVT share, scan shift, four-state reset check, the clock-pair report and the reset windows |
 | `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' stand-alone SDC, black box, GDS, pin order and clock arrivals |
 | `make views-copy`, `make views-doc` | the text views into the committed `views/`, and their tables into the integration notes |
 | `make views-load` | the views loaded in a test die and timed against the block's own timing |
-| `make signoff` | the whole flow from a clean build, the views, `signoff run signoff/nbr.toml`, and the own checks |
+| `make signoff` | the whole flow from a clean build, the views, `signoff run signoff/nbr.toml` and the own checks, the check that release 1.1 rebuilt exactly, then ECO 1's build, views, `signoff run signoff/nbr_eco1.toml` and own checks |
+| `make eco1` | ECO 1: the patched copy of the sources and its synthesis, the layout edit on release 1.1's database, fill, GDS and picture, in `build/eco1` |
+| `make eco1-views`, `make eco1-views-copy`, `make eco1-views-doc` | ECO 1's views, their text copies in `views/eco1`, and their tables in the integration notes |
+| `make eco1-own-checks`, `make eco1-equiv` | the own checks on the ECO layout, and its equivalence to the patched RTL |
+| `make eco1-bench`, `make eco1-crossing`, `make eco1-hold-mutants` | the patched bench, the crossing-skew test on both RTLs, and the two hold mutants |
+| `make check-reset-windows` | the link reset pins' windows against clk_ctl, held to the interface (also in the own checks) |
+| `make release-rebuild` | release 1.1's final DEF and netlist against the ones that signoff-6 judged |
 | `make model` | the Murphi models of the link and the port engine (outside CI) |
 
 Every stage stores a database in `build/nbr` and is redone only when the
@@ -184,6 +226,8 @@ CI is `bash .ci/run`. The tools are named, and their own options kept, in
   operations, registers and resets.
 - `doc/integration.rst`: what the chip provides and receives.
 - `doc/design_review.rst`: faults found in the plan, and what covers each.
+- `doc/eco.rst`: ECO 1, the change on release 1.1's layout that makes up
+  release 1.2.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
 
@@ -201,4 +245,6 @@ by the floorplan rule check and the sign-off's die-area goal:
 | Utilization of the final layout | 63.75% (after the clock trees, repair and hold buffers; layout of 9dcdb5a, run signoff-6) |
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. ECO 1 is such a change: it is kept as patches in `eco/`,
+applied to a copy of the sources and made on release 1.1's layout, so that
+`rtl/` and the flow still build release 1.1 exactly.
