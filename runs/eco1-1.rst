@@ -100,14 +100,122 @@ flop have 1,002.3 ps of setup slack at SS and 104.7 ps of hold slack at FF,
 so no hold repair was needed. The worst setup path at SS is now
 ``u_regs.limit[0][1]`` to ``u_rx_buffer.below_limit[0]`` (clk_ctl to
 clk_core), which starts in the register block where the new cells stand;
-release 1.1's worst path, 0.3 ps better, lay elsewhere. We did not trace the
-change further.
+release 1.1's worst path lay elsewhere and did not move. The change is
+traced below.
 
 The own checks on the ECO layout all passed: hold account (4,968 cells,
 1.89%, with an ECO row of 0), clock trees (insertion at most 348.6 ps, skew
 44.0 ps, SRAM advance 18.0 ps), SLVT 3.48%, scan shift through all 16
 chains, the four-state reset check on the patched RTL, the clock pairs, and
 the link reset windows (clear margin at least 1,623.9 ps at SS).
+
+Worst setup path at SS
+~~~~~~~~~~~~~~~~~~~~~~
+
+At SS in functional mode, the worst setup slack of the block went from
++59.67 ps in release 1.1 to +59.35 ps after ECO 1. The 0.32 ps shown by the
+two sign-off runs is the change in the worst slack only. The worst path changed
+as well. In release 1.1 it was the clk_core path from
+``u_rx_buffer.in_port[2]$_DFF_P_`` to ``u_rx_buffer.head_class[7][1]$_DFFE_PP_``,
+and in ECO 1 that path has exactly the same slack (+59.67 ps, arrival
+935.37 ps, required 995.04 ps). It was passed by the clk_ctl to clk_core
+path from ``u_regs.limit[0][1]$_DFFE_PP_`` to
+``u_rx_buffer.below_limit[0]$_DFF_P_``, which lost 1.03 ps. In release 1.1
+it was second, at +60.38 ps.
+
+.. code-block:: text
+
+   release 1.1  u_regs.limit[0][1]$_DFFE_PP_ -> u_rx_buffer.below_limit[0]$_DFF_P_/D
+                  907.6514   data arrival time    968.0273   data required time    60.3759   slack (MET)
+   ECO 1          908.6870   data arrival time    968.0320   data required time    59.3450   slack (MET)
+
+=========================== =========== =========== ==========
+Limit path at SS (ps)       Release 1.1 ECO 1       Change
+=========================== =========== =========== ==========
+Launch clock at CLK         351.74      352.28      +0.53
+Data path, CLK to D         555.91      556.41      +0.50
+Arrival                     907.65      908.69      +1.04
+Required                    968.03      968.03      +0.005
+Slack                       +60.38      +59.35      -1.03
+=========================== =========== =========== ==========
+
+Only four stages moved by more than 0.05 ps. The logic from ``_112727_`` to
+the D pin and the capture clock of ``u_rx_buffer.below_limit[0]`` are the same
+to within 0.005 ps, and no net of the path gained a pin.
+
+=============================== ============== ========== ================
+Stage                           Load (fF)      Delay (ps) Cause
+=============================== ============== ========== ================
+``clkbuf_2_0__f_clk_ctl/Y``     15.38 to 15.88 +0.33      coupling
+``clkbuf_leaf_9_clk_ctl/Y``     19.61 to 19.61 +0.16      input slew +0.7 ps
+``u_regs.limit[0][1]`` CLK->QN  5.09 to 5.13   +0.32      coupling
+``_096372_/Y`` (INVx1)          3.80 to 3.80   +0.14      input slew +0.5 ps
+=============================== ============== ========== ================
+
+Delays include the wire delay into the next pin. ``clkbuf_0_clk_ctl`` adds
+0.04 ps (0.07 fF more ground capacitance on ``clknet_0_clk_ctl``) and
+``_112726_`` adds 0.04 ps through its input slew.
+
+Cause
+^^^^^
+
+The ECO 1 net ``eco1_link_running_3`` (output of
+``eco1_link_running_buffer_3``, BUFx4f, to the B pins of 20
+``eco1_counter_hold_*`` gates) is routed on M5 on the track next to the
+clk_ctl branch ``clknet_2_0__f_clk_ctl``. The two wires run side by side for
+6.9 um (x 11.388 and 11.484 um against 11.436 um, y 28.5 to 35.4 um). That
+branch has no clock_trunk rule, so the default spacing applies. The rerouted
+net ``_039161_`` (``_094835_`` to ``eco1_counter_hold_79``) now takes the
+track on the other side for 5.0 um. The branch itself was not rerouted (its
+resistance is the same, 1448.9 ohm).
+
+.. code-block:: text
+
+   clknet_2_0__f_clk_ctl  total 4.3284 -> 4.8352 fF  (ground 3.3051 -> 3.0067)
+       coupling to eco1_link_running_3  0.0000 -> 0.6991 fF
+       coupling to _039161_             0.0000 -> 0.1804 fF
+   _000056_ (limit[0][1] QN)  total 1.7990 -> 1.8387 fF
+       coupling to eco1_link_running_3  0.0000 -> 0.0719 fF
+
+The timer takes coupling capacitance as grounded, so the branch driver sees
+0.51 fF more load. Every clk_ctl register below ``clkbuf_2_0__f_clk_ctl`` is
+clocked 0.53 ps later. The capture clock comes from the clk_core port, so no
+common path gives this back, and the late launch counts in full on clk_ctl to
+clk_core paths. The same net also runs 0.68 um on M4 next to ``_000056_``,
+the QN net of ``u_regs.limit[0][1]``, which adds 0.04 fF and 0.50 ps of data
+delay. Most of the 1.03 ps comes from ``eco1_link_running_3``. ``_039161_``
+gives about a fifth of the new coupling on the branch, or roughly 0.1 ps.
+
+No fix is needed, since the path keeps 59.3 ps against the SS target. If the
+branch should stay as it was, ``eco1_link_running_3`` can be kept one track
+away from ``clknet_2_0__f_clk_ctl`` on M5.
+
+What was run
+^^^^^^^^^^^^
+
+We used OpenROAD (OpenSTA, 2 threads per run) on each sign-off's own
+``layout/final.odb`` and ``parasitics/SS.spef``. That SPEF was extracted by the
+sign-off with OpenRCX and ``rcx_patterns.rules``. The liberty files were the
+sign-off's SS list for func mode, which includes its own SEQ views and
+``fakeram_256x128.lib``. The loading order was the sign-off's. We read the
+SPEF, ran ``constraints/nbr_func.sdc`` with ``SIGNOFF_CORNER SS`` and
+``SIGNOFF_MODE func``, set propagated clocks and on-chip variation, and then
+read the SPEF again. The SDC has the same checksum as the one listed for
+release 1.1. The runs reproduce both sign-off figures, +59.666 ps and
++59.345 ps.
+
+The trace used scratch scripts that are not kept in the project: the two
+timing sessions, a stage-by-stage delay comparison, a comparison of the SPEF
+capacitances of the path's nets and a search of the DEF for wires running
+beside them.
+
+Not checked:
+
+* Crosstalk delay is not modelled, so the coupling counts only as load.
+* No what-if run was made with ``eco1_link_running_3`` moved. The split
+  between the two aggressor nets is estimated from their coupling.
+* TT, FF and hold were not traced. Hold WNS at SS is the same in both runs,
+  +13.48 ps.
 
 Tests
 -----
