@@ -7,7 +7,10 @@ to R13 are the findings on the first plan, and rows S1 to S6 those on its
 revision. Rows F1 to F5 are the findings of the review of the first signed-off
 layout. Rows E1 to E7 are the findings on the plan of ECO 1 (counter reads
 across a link reset), read against the requirements before the patch was
-written by a reviewer with no part in the change.
+written by a reviewer with no part in the change. Rows SC1 to SC6 are the
+findings on the plan of the spare cells (release 1.3), read against the plan
+and a trial layout by a reviewer with no part in it, before the layout edit
+was final.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -407,3 +410,73 @@ Murphi runs pass under make model.
      - CI runs the sign-off's lock, design and bench checks on the ECO's
        configuration.
      - CI log.
+   * - SC1
+     - On the trial layout the tie nets ran on the track next to clock wires
+       in 181 places over 96 clock nets, also on the clock layers M4 to M6
+       (spare_c51_lo beside the clk_htx trunk on M5 for 1.87 um), and the
+       clocks moved: the clk_htx spread from 19.3 to 19.4 ps. The plan said
+       that no tie net meets a clock and that no clock moves.
+     - serious
+     - Spares take no site under a clock wire on M1 to M3 (with a track each
+       side), and the tie nets are routed in a copy where every clock net is
+       special wiring, so that no clock wire moves. Keeping the tie nets a
+       track off every clock wire as well was tried (clock wires widened by a
+       track in that copy): the router then moved 43,665 nets and ended with
+       123,639 violations, so it is not done. Tie and moved signal wires may
+       still run beside a clock wire; the clock arrivals that this moves are
+       stated in the record, and the timing views are rebuilt and compared
+       with release 1.2's.
+     - The splice report (old clock nets changed: 0), the sign-off's frozen
+       clock_tree, the flow's clock report against release 1.2's, and the
+       views' comparison (make spares-views-same). Run spares-1.
+   * - SC2
+     - The trial's router moved 242 nets of release 1.2, eight of them clock
+       nets at cluster centres (clknet_leaf_122_clk_nand at c62), and the
+       change report counted only the 198 nets whose pins changed. The bound
+       of 210 rerouted nets did not allow for it.
+     - serious
+     - Clock nets are held (SC1). A signal net may still be moved to open a
+       way to a spare's pin: holding every net left 28 to 43 spare pins
+       without access, and giving way to every net with a wire over a spare
+       pin freed 1,503 nets. The splice step compares every net's wiring
+       with release 1.2's, lists the moved ones and fails on a changed clock
+       net. The bound is set from the trial: 198 tie nets and 244 moved
+       signal nets, at most 500.
+     - The splice report, and the sign-off's nets_rerouted figure against
+       its goal. Run spares-1.
+   * - SC3
+     - A spare SDFHx1 is tied with SE high, its state of least leakage, so a
+       change that joins only D and CLK gets a flop that loads SI. The walk
+       listed only D and CLK.
+     - minor
+     - SE stays at the state of least leakage, as the plan's tie rule says
+       (tying it low would cost 1.4 pW a flop). The scan rule in the plan
+       and each flop in the walk now include the SE edit.
+     - The plan (Scan, Changes served). No test: the rule is for the later
+       change.
+   * - SC4
+     - Each tie cell drives 20 to 25 inputs on one tree up to 11.7 um across,
+       so freeing an input cuts a branch of a wide net.
+     - minor
+     - Kept. A metal-only change frees an input by cutting the branch at its
+       pin (the V1 and the M2 stub), which leaves the rest of the tie tree as
+       it was; the tie cells have no load limit in the Liberty, and a tie net
+       is a constant.
+     - None beyond the spare check's tie rules.
+   * - SC5
+     - Figures in the plan (farthest spare 4.9 um from its centre, tie nets a
+       few micrometres, no clock change) did not match the trial layout.
+     - minor
+     - The plan's figures are taken from the final layout's reports.
+     - The record spares-1.
+   * - SC6
+     - Not worked in the review's time: whether the sign-off's frozen
+       placement counts the removed and added fillers; whether a spare can
+       land in an SRAM halo; pin access between abutted spares; how far the
+       spare flops are from the clock leaves.
+     - minor
+     - Fillers: the sign-off's frozen check on the final layout answers it.
+       Halos: no row stands in an SRAM's halo, and spares take only row
+       sites. Pin access: every tie pin was routed with no violation. Clock
+       leaves: the walk gives the leaf and the wire for each delay.
+     - The sign-off's frozen and routing checks. Run spares-1.

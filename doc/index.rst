@@ -11,3 +11,5 @@ Mistigris-NBR documents
   and where each is covered.
 * Mistigris-NBR ECO 1 (eco.rst): the change that makes counter reads across a
   link reset safe, made on release 1.1's layout and released as 1.2.
+* Mistigris-NBR spare cells (spares.rst): the spare gates and flops added to
+  release 1.2's layout for later metal-only changes, released as 1.3.
