@@ -14,7 +14,7 @@ TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-bad \
         model bench ci-function docs cts route eco finish place-image layout-image flow-ci check-route \
-        check-route-bad signoff clean FORCE
+        check-route-bad signoff signoff-1.1 signoff-1.2 clean FORCE
 
 all: place
 
@@ -275,21 +275,37 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 	exit $$status
 
 # SIGN-OFF
-# The views of release 1.1 and of ECO 1 first, since the sign-off holds the
-# committed ones to them. Then, for each layout, the whole sign-off and the
-# project's own checks, and the check that release 1.1 rebuilt exactly. Each
-# runs even when one before it fails, and the target fails if any does.
-# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# make signoff signs off the current release, 1.3 (the spare cells), and
+# checks that releases 1.1 and 1.2 rebuilt byte for byte: the spare build's
+# views first, since the sign-off holds the committed ones to them, then the
+# whole sign-off, the project's own checks on the layout, the spare check and
+# its failing cases. signoff-1.1 and signoff-1.2 keep the earlier releases'
+# sign-offs runnable. Each step runs even when one before it fails, and the
+# target fails if any does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(VIEWS)/pin_order.txt eco1-views
+signoff: spares-views spare-view
+	@status=0; \
+	  $(MAKE) release-rebuild || status=1; \
+	  $(MAKE) eco1-rebuild || status=1; \
+	  $(MAKE) spares-views-same || status=1; \
+	  signoff run signoff/nbr_spares.toml --out build/signoff-spares $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) spares-own-checks || status=1; \
+	  exit $$status
+
+signoff-1.1: $(VIEWS)/pin_order.txt
 	@status=0; \
 	  signoff run signoff/nbr.toml --out build/signoff-full $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) release-rebuild || status=1; \
+	  exit $$status
+
+signoff-1.2: eco1-views
+	@status=0; \
 	  $(MAKE) eco1-views-same || status=1; \
 	  signoff run signoff/nbr_eco1.toml --out build/signoff-eco1 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco1-own-checks || status=1; \
+	  $(MAKE) eco1-rebuild || status=1; \
 	  exit $$status
 
 # DRC DRAWS
@@ -329,3 +345,4 @@ clean:
 include scripts/checks.mk
 include tools/equiv.mk
 include eco/eco1.mk
+include spares/spares.mk

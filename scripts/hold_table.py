@@ -13,9 +13,11 @@ ROUND_FACTS = {
     "eco": ("func, scan_en free", "extracted"),
     "eco_shift": ("shift", "extracted"),
     "eco1": ("ECO 1 edit, no repair", "extracted"),
+    "spares": ("spare cells, no repair", "extracted"),
 }
-# A functional ECO's stage database, where one is given, is a fifth round.
-ECO_ROUND = "eco1"
+# Later edits' stage databases, where given, are further rounds: ECO 1, then
+# the spare cells.
+LATER_ROUNDS = ("eco1", "spares")
 CLASSES = ("sram", "port", "scan", "shift_only", "functional")
 CLASS_TITLES = {
     "sram": "SRAM inputs",
@@ -166,15 +168,16 @@ def main():
     parser.add_argument("--classes", required=True, help="folder of <corner>-<mode>.txt class files")
     parser.add_argument("--account", required=True, help="folder of the hold account rows")
     parser.add_argument("--rounds", nargs="+", required=True, metavar="DEF",
-                        help="cts, route, eco and eco_shift DEF, and the ECO 1 edit's DEF where there is one")
+                        help="cts, route, eco and eco_shift DEF, then the ECO 1 edit's and the spare edit's where there are")
     parser.add_argument("--database", required=True, help="the final database, for the captions")
     parser.add_argument("--output", help="write the tables here as well")
     options = parser.parse_args()
     global ROUNDS
-    if len(options.rounds) == len(ROUNDS) + 1:
-        ROUNDS = ROUNDS + (ECO_ROUND,)
-    elif len(options.rounds) != len(ROUNDS):
-        raise InputError(f"{len(options.rounds)} round databases given, {len(ROUNDS)} or {len(ROUNDS) + 1} expected")
+    later = len(options.rounds) - len(ROUNDS)
+    if not 0 <= later <= len(LATER_ROUNDS):
+        raise InputError(f"{len(options.rounds)} round databases given, {len(ROUNDS)} to "
+                         f"{len(ROUNDS) + len(LATER_ROUNDS)} expected")
+    ROUNDS = ROUNDS + LATER_ROUNDS[:later]
 
     sessions = {}
     delays = {}

@@ -12,6 +12,7 @@ MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
 CLOCKS = ("clk_core", "clk_ctl", "clk_hrx", "clk_htx", "clk_nand")
 RESETS = ("rst_core_n", "rst_ctl_n", "rst_hrx_n", "rst_htx_n", "rst_nand_n")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_c\d+_")
 LATCH = re.compile(r"^DLLx\d_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
@@ -344,7 +345,10 @@ def main():
     chain_count = len(report)
     if sorted(report) != list(range(chain_count)) or ports.get("scan_in", (None, ""))[1] != f"[{chain_count - 1}:0]":
         sys.exit(f"the chain report and the scan ports disagree on the chain count ({chain_count})")
-    scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+    scan_flops = sum(1 for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
+    spare_flops = sum(1 for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and SPARE.match(name))
+    if spare_flops:
+        print(f"spare scan flops, off the chains by plan: {spare_flops}")
     failures = 0
     lengths = []
     inversions = []
