@@ -11,7 +11,7 @@ TT_LIBS        = $(shell echo 'source flow/nbr/config.tcl; puts $$slow_libs' | F
                    | tr ' ' '\n' | grep RVT | sed 's/_SS_/_TT_/')
 
 .PHONY: spares spares-tables spares-views spares-views-same spare-view spares-own-checks spares-equiv \
-        spares-image eco1-rebuild signoff-1.1 signoff-1.2 signoff-1.3
+        spares-image spares-density spare-view-copy eco1-rebuild
 
 $(SPARES) $(SPARES)/logs $(SPARES)/reports $(SPARE_VIEWS):
 	mkdir -p $@
@@ -151,3 +151,9 @@ eco1-rebuild: $(ECO)/final.gds $(ECO)/synth.v
 	cd $(ECO) && sha256sum -c $(CURDIR)/eco/release-1.2.sha256
 
 include spares/check.mk
+
+# Placement density in 10 um bins, release 1.2 against the spare build.
+spares-density: spares
+	@for design in $(ECO)/final.def $(SPARES)/final.def; do \
+	  python3 scripts/placement_density.py --def $$design $(addprefix --lef ,$(SPARE_LEFS)) || exit 1; \
+	done
