@@ -93,7 +93,7 @@ make applies both to a copy of the sources in ``build/eco1/src`` and
 synthesizes the copy. The resynthesized netlist is the reference for the
 equivalence proof and for ``files.synth``.
 
-No tool computes a functional patch, so we derive it from the RTL change.
+No tool computes a functional patch, so it is derived from the RTL change.
 The new next state of each of the 80 copies is its old next state AND NOT
 ``link_reset``. The layout patch keeps each copy's old fan-in cone, puts a
 two-input AND gate between the cone and the flop's D pin, and feeds the

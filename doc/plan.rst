@@ -15,7 +15,7 @@ What the block shows at its pins and in its registers is fixed in the
 Mistigris-NBR interface. This plan gives the inside: units, pipelines, clocks,
 resets, floorplan and the budgets behind them.
 
-We build the block as one flat level, ``nbr`` (top module ``nbr``), of about
+The block is built as one flat level, ``nbr`` (top module ``nbr``), of about
 85,000 cells and 22 SRAMs (fakeram_256x128) in ASAP7. It stays flat because
 the eight engines hang off one dispatch bus and two clock trunks that span the
 whole strip, and a flat run of this size fits the sign-off machine. The RTL
@@ -175,7 +175,7 @@ with the transmitter idle. The bench measures it from the clk_hrx edge that
 samples the last word to the clk_htx edge that launches the last word of the
 flit.
 
-We keep the link layer on the link clocks so that this path crosses one
+The link layer stays on the link clocks so that this path crosses one
 clock boundary (hrx to htx) and never enters the core. A flit is acknowledged when
 the deframer has accepted it in sequence and written it into the hrx-to-core
 FIFO.
@@ -504,7 +504,7 @@ S1 to S3):
 * A clk_nand reset returned credits of flits that had already left the
   buffer, and left late program data with no command to drain its chunk.
 
-We now reset the four link domains together, which removes all of these,
+The four link domains are now reset together, which removes all of these,
 because no state that refers to another domain's state survives on either
 side. A link
 reset costs the host a re-issue of its open commands, which it must do after
@@ -595,7 +595,7 @@ holds the placed design to the outline and the core.
 Regions
 ~~~~~~~
 
-We divide the width into eleven slots of about 49.5 um. The SRAMs stand upright in
+The width is divided into eleven slots of about 49.5 um. The SRAMs stand upright in
 every slot, their north ends about 12 um below the north edge, so they span
 y = 40 to 124 um. This leaves a north band of 12 um and a south band of 40 um.
 
@@ -720,7 +720,7 @@ Hold buffers and delay cells may take at most 6% of the cell area, because
 the outline cannot grow. With the estimate of 15,000 um2 that is about
 900 um2.
 
-We plan about half of it for the SRAM inputs. The kit's SRAM wants 50 ps of hold
+About half of it is planned for the SRAM inputs. The kit's SRAM wants 50 ps of hold
 at every corner. The SRAM clock advance of at most 20 ps meets part of it, and
 the rest takes about two buffers an input. The 22 SRAMs have 138 inputs each,
 3,036 in all, so about 6,100 buffers. At the size of a BUFx2 (0.073 um2) they take
@@ -829,8 +829,8 @@ Entries        Cells        Logic cells   Registers   Clock estimate (714 ps)
 16             101,979      101,854       36,742      met, 0 ps to spare
 =============  ===========  ============  ==========  ===========================
 
-One entry costs about 1,150 cells over the eight ports. We set
-``QUEUE_ENTRIES`` to 4, the value nearest the planned 85,000 cells. Even
+One entry costs about 1,150 cells over the eight ports.
+``QUEUE_ENTRIES`` is set to 4, the value nearest the planned 85,000 cells. Even
 there the block is 2.6% over the plan, because the port engines' crossings
 and staging registers hold more flops than the plan assumed (about 30,600
 registers in all). The planned size is corrected to about 87,000 cells, and

@@ -7,7 +7,7 @@ clock, in ps, with ideal clocks until the tree is built. Hold is the worst hold
 slack once it is measured. Overflow is the global router's, DRC the detailed
 router's count. Area is standard-cell area with taps, in um2, without the
 30,899 um2 of SRAM. The excerpts are the ``.txt`` files of the same name, and
-the records (``.rst``) say what each decisive run taught us.
+the records (``.rst``) say what each decisive run showed.
 
 .. csv-table::
    :header: Run, Stage, Sources, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, Area (um2), Record

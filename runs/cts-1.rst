@@ -7,7 +7,7 @@ padding the other four trees to it put every tree at 630 to 650 ps, against a
 limit of 380 ps. The builder balanced every free branch against the gated
 ones, where an RVT ICGx1 and two buffer levels sit below each gate.
 
-We moved the trees to SLVT buffers with a 70 ps slew aim, swapped the clock
+The runs moved the trees to SLVT buffers with a 70 ps slew aim, swapped the clock
 gates to ICGx2 SLVT (a trial at two sizes gave 340 to 372 ps with x2 and 371
 to 404 ps with x4), clocked each SRAM through a short chain tuned to 0 to
 20 ps ahead of its registers (cts-2 and cts-3), and cut the clk_core trunk

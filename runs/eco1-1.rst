@@ -193,11 +193,11 @@ away from ``clknet_2_0__f_clk_ctl`` on M5.
 What was run
 ^^^^^^^^^^^^
 
-We used OpenROAD (OpenSTA, 2 threads per run) on each sign-off's own
+OpenROAD (OpenSTA, 2 threads per run) ran on each sign-off's own
 ``layout/final.odb`` and ``parasitics/SS.spef``. That SPEF was extracted by the
 sign-off with OpenRCX and ``rcx_patterns.rules``. The liberty files were the
 sign-off's SS list for func mode, which includes its own SEQ views and
-``fakeram_256x128.lib``. The loading order was the sign-off's. We read the
+``fakeram_256x128.lib``. The loading order was the sign-off's. The session read the
 SPEF, ran ``constraints/nbr_func.sdc`` with ``SIGNOFF_CORNER SS`` and
 ``SIGNOFF_MODE func``, set propagated clocks and on-chip variation, and then
 read the SPEF again. The SDC has the same checksum as the one listed for

@@ -3,7 +3,7 @@ Mutants 4: the last four survivors
 
 After the NAK-replay and all-port timeout checks (signoff-mutants-3), four of
 the drawn mutants still survived: 15 and 31 in the whole draw, 91 and 105 in
-the control draw. We worked out what each one changes at the pins. Two can be
+the control draw. What each one changes at the pins was worked out. Two can be
 seen there, and the bench now has a case for each. The other two cannot be
 seen under the specified clocks, and the reasons are given below.
 
@@ -102,7 +102,7 @@ the port's queue before the load completes:
    was 65.3 ns after the release, 42.1 ns after that port's load.
 
 A reset of clk_ctl alone does not touch timing_ready, and power-up is a link
-reset like any other. We found no pin sequence that shows this mutant.
+reset like any other. No pin sequence was found that shows this mutant.
 
 Results
 -------

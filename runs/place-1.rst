@@ -17,7 +17,7 @@ cycle by a serial loop that mapped to a chain. The receive side had the same
 fault in ``u_rx_link.crc_state``. Because these paths missed by so much,
 synthesis also built the rest of both clock groups for area.
 
-We rewrote the CRC step so that each output bit is one balanced XOR tree, and
+The CRC step was rewritten so that each output bit is one balanced XOR tree, and
 split the transmit correction over the 75 header bits into two registered
 halves. The ACK path kept its stage count. In place-2 both link clocks met
 their CRC paths (htx +104 ps).

@@ -8,7 +8,7 @@ clk_hrx (5,000 ps). The chain order ctl, hrx, htx, core, nand made a chain pass
 from clk_ctl to clk_hrx, a pair that the functional constraints neither time
 nor bound.
 
-We changed the chain order to ctl, core west of the port slots, hrx, htx, core
+The chain order was changed to ctl, core west of the port slots, hrx, htx, core
 east, nand. Every change of domain in a chain now happens between clocks that
 are synchronous or bounded as a crossing. In place-3 every clock met setup
 (hrx +127 ps) with five lockup latches.

@@ -7,8 +7,8 @@ The register block (``u_regs``, about 700 cells) was spread from x = 2 to
 the AXI4-Lite pins. The channels between paired SRAMs were 13.9 um wide after
 the 1 um halo, under the 14 um at which rows still get taps.
 
-We fenced the register block into the strip west of the link SRAMs and
-narrowed the margin kept free for it from 20 to 10 um, which widened every
+The register block was fenced into the strip west of the link SRAMs, and
+the run narrowed the margin kept free for it from 20 to 10 um, which widened every
 channel.
 
 ==================  ============  ============

@@ -1,7 +1,7 @@
 views-load-1: hand-off views and their first load
 =================================================
 
-We rebuilt the hand-off views from the routed database of signoff-2 (layout of
+The run rebuilt the hand-off views from the routed database of signoff-2 (layout of
 d9d90c6) and loaded them as the chip will. The database was copied to
 ``build/views-work``, and every session ran with four threads:
 
