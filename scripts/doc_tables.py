@@ -12,7 +12,7 @@ with open(args.document) as handle:
     lines = handle.read().split("\n")
 
 for table in args.tables:
-    begins = [f".. generated from {table} by make views-doc", f".. generated from {table} by make eco1-views-doc"]
+    begins = [f".. generated from {table} by make {target}" for target in ("views-doc", "eco1-views-doc", "spares-views-doc")]
     begin = next((line for line in begins if line in lines), begins[0])
     if begin not in lines:
         sys.exit(f"no line '{begin}' in {args.document}")

@@ -10,11 +10,15 @@ its place is the one grid cell that holds all its via cuts (see place). It exits
 files of one draw land on the same grid cell, or when a folder holds no
 window files: a draw that cannot be counted is never counted as covered.
 
-    drc_windows.py [--def FINAL.DEF] DIE_W DIE_H OUTDIR [OUTDIR ...]
+    drc_windows.py [--def FINAL.DEF] [--spares SPARE_CELLS.CSV] DIE_W DIE_H OUTDIR [OUTDIR ...]
 
 With --def, it also prints how much of each window the SRAM macros cover,
 for the windows drawn and not drawn, and a map of the die (north on top):
 '#' drawn, 's' not drawn and over half under SRAMs, 'o' not drawn otherwise.
+
+With --spares (the spare-cell view), it also prints how many spare cells and
+clusters lie in drawn windows (a cell by its lower-left corner; a cluster
+counts as drawn when all its cells are). It fails on a view with no cells.
 
 Needs the klayout Python module.
 """
@@ -91,10 +95,27 @@ def sram_share(boxes, ix, iy, cw, ch):
     return area / (cw * ch)
 
 
+def spare_cells(csv_path):
+    """(name, cluster, x, y) of every spare in the spare-cell view."""
+    import csv
+    cells = []
+    with open(csv_path) as handle:
+        rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+        for row in rows:
+            cells.append((row["name"], row["cluster"], float(row["x_um"]), float(row["y_um"])))
+    if not cells:
+        raise SystemExit(f"FAIL  {csv_path}: no spare cells")
+    return cells
+
+
 def main(argv):
     def_path = None
-    if len(argv) > 2 and argv[1] == "--def":
-        def_path = argv[2]
+    spares_path = None
+    while len(argv) > 2 and argv[1] in ("--def", "--spares"):
+        if argv[1] == "--def":
+            def_path = argv[2]
+        else:
+            spares_path = argv[2]
         argv = argv[:1] + argv[3:]
     if len(argv) < 4:
         print(__doc__.strip().splitlines()[-3].strip())
@@ -145,6 +166,20 @@ def main(argv):
             low, high = 20 * band, 20 * band + 20
             print(f"{low:3d} to {high:3d}%{'':15s}{bands[band][0]:5d}   {bands[band][1]:9d}")
         print("\n".join(rows))
+    if spares_path:
+        cells = spare_cells(spares_path)
+        clusters = {}
+        drawn_cells = 0
+        for name, cluster, x, y in cells:
+            ix = min(int(x / cw), nx - 1)
+            iy = min(int(y / ch), ny - 1)
+            drawn = (ix, iy) in seen
+            drawn_cells += drawn
+            clusters.setdefault(cluster, []).append(drawn)
+        full = sum(all(v) for v in clusters.values())
+        part = sum(any(v) and not all(v) for v in clusters.values())
+        print(f"spare cells in drawn windows: {drawn_cells} of {len(cells)}; "
+              f"clusters wholly drawn: {full} of {len(clusters)}, partly: {part}")
     return 1 if bad else 0
 
 

@@ -11,7 +11,7 @@ TT_LIBS        = $(shell echo 'source flow/nbr/config.tcl; puts $$slow_libs' | F
                    | tr ' ' '\n' | grep RVT | sed 's/_SS_/_TT_/')
 
 .PHONY: spares spares-tables spares-views spares-views-same spare-view spares-own-checks spares-equiv \
-        spares-image spares-density spare-view-copy eco1-rebuild
+        spares-image spares-density spare-view-copy eco1-rebuild spares-drc-draws spares-drc-windows spares-views-doc
 
 $(SPARES) $(SPARES)/logs $(SPARES)/reports $(SPARE_VIEWS):
 	mkdir -p $@
@@ -157,3 +157,26 @@ spares-density: spares
 	@for design in $(ECO)/final.def $(SPARES)/final.def; do \
 	  python3 scripts/placement_density.py --def $$design $(addprefix --lef ,$(SPARE_LEFS)) || exit 1; \
 	done
+
+# Further draws of the sign-off's DRC on release 1.3's layout (see DRC DRAWS
+# in the Makefile), in folders of their own, then the windows that all draws
+# so far covered and how many spare cells and clusters lie in them. Needs the
+# whole sign-off's folder build/signoff-spares for its own draw.
+spares-drc-draws: spare-view
+	@status=0; for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/nbr_spares.toml --only drc --seed $$seed -j $(THREADS) --out build/signoff-spares-drc-$$seed \
+	    > build/signoff-spares-drc-$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' build/signoff-spares-drc-$$seed.log)"; \
+	done; \
+	$(MAKE) spares-drc-windows || status=1; \
+	exit $$status
+
+spares-drc-windows: spare-view
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(SPARES)/final.def --spares $(SPARE_VIEWS)/spare_cells.csv \
+	  $(DIE_W) $(DIE_H) build/signoff-spares $(wildcard build/signoff-spares-drc-*/)
+
+# The generated tables of the integration notes, from release 1.3's views and
+# the release 1.2 views that it keeps.
+spares-views-doc:
+	python3 scripts/doc_tables.py doc/integration.rst views/eco1/pin_order.rst views/spares/arrivals_func.rst \
+	  views/eco1/arrivals_shift.rst
