@@ -284,7 +284,7 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 # target fails if any does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: spares-views spare-view
+signoff: spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
 	@status=0; \
 	  $(MAKE) release-rebuild || status=1; \
 	  $(MAKE) eco1-rebuild || status=1; \

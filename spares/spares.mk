@@ -11,7 +11,7 @@ TT_LIBS        = $(shell echo 'source flow/nbr/config.tcl; puts $$slow_libs' | F
                    | tr ' ' '\n' | grep RVT | sed 's/_SS_/_TT_/')
 
 .PHONY: spares spares-tables spares-views spares-views-same spare-view spares-own-checks spares-equiv \
-        spares-image spares-density spare-view-copy eco1-rebuild spares-drc-draws spares-drc-windows spares-views-doc
+        spares-image spares-density spare-view-copy eco1-rebuild spares-drc-draws spares-drc-windows spares-views-doc spares-doc-images
 
 $(SPARES) $(SPARES)/logs $(SPARES)/reports $(SPARE_VIEWS):
 	mkdir -p $@
@@ -82,7 +82,7 @@ $(SPARES)/patch.odb: $(SPARES)/patch.sum
 $(SPARES)/final.sum: $(SPARES)/patch.odb FORCE
 	@flow/stamp.sh $@ $(SPARES)/patch.odb flow/spares_finish.tcl flow/stream.py flow/image.tcl $(CORNER_COMMON) $(FLOW_SDC)
 
-$(SPARES)/final.gds: $(SPARES)/final.sum | $(SPARES)/reports
+$(SPARES)/final.gds: $(SPARES)/final.sum $(ECO)/synth.v | $(SPARES)/reports
 	BUILD_DIR=$(SPARES) SPARE_FROM=patch $(TIMED) $(RUN_ROUTER) flow/spares_finish.tcl > $(SPARES)/logs/finish.log 2>&1 \
 	  || (tail -20 $(SPARES)/logs/finish.log; exit 1)
 	tail -1 $(SPARES)/logs/finish.log
@@ -180,3 +180,11 @@ spares-drc-windows: spare-view
 spares-views-doc:
 	python3 scripts/doc_tables.py doc/integration.rst views/eco1/pin_order.rst views/spares/arrivals_func.rst \
 	  views/eco1/arrivals_shift.rst
+
+# The pictures in the documents: the layout of release 1.3 and the spare map,
+# reduced from the spare build's reports.
+doc/spares.png: $(SPARES)/reports/spares.png
+	/usr/bin/convert $< -resize 1000x -colors 64 $@
+
+spares-doc-images: doc/spares.png
+	$(MAKE) doc/layout.png BUILD=$(SPARES) -o $(SPARES)/final.gds
