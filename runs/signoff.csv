@@ -33,3 +33,20 @@ nbr-eco1,setup_slack_ns,0.059345
 nbr-eco1,synth_cells,86518
 nbr-eco1,timed_endpoints,129904
 nbr-eco1,wire_length_um,1.00235e+06
+nbr-spares,bench_ack_turnaround_ns,8.861
+nbr-spares,bench_link_rx_busy_pct,100
+nbr-spares,bench_link_tx_busy_pct,100
+nbr-spares,bench_port_word_pct,100
+nbr-spares,cell_area_um2,18281.2
+nbr-spares,core_area_um2,77242
+nbr-spares,die_area_um2,80261.1
+nbr-spares,excepted_endpoints,7674
+nbr-spares,exceptions,32
+nbr-spares,hold_slack_ns,0.008035
+nbr-spares,max_delays_ns,6.176
+nbr-spares,period_ns,0.714
+nbr-spares,power_mw,209.904
+nbr-spares,setup_slack_ns,0.059345
+nbr-spares,synth_cells,86518
+nbr-spares,timed_endpoints,129904
+nbr-spares,wire_length_um,1.00404e+06
