@@ -9,11 +9,13 @@ the die is sized to the package, and the flow sets it rather than deriving it.
 
 What the block does at its pins is in the Mistigris-NBR interface. How it is
 built, including the pins by edge and the port budgets, is in the
-Mistigris-NBR plan. These notes describe release 1.2, which is release 1.1's
-layout with ECO 1 (Mistigris-NBR ECO 1). The figures below are from the
-clean-checkout sign-off runs signoff-6 (release 1.1) and signoff-eco1-1
-(release 1.2) and their own checks (records closure-2 and eco1-1), which
-agree but where a row names one of them.
+Mistigris-NBR plan. These notes describe release 1.3, which is release 1.2's
+layout with spare cells for later metal-only changes (Mistigris-NBR spare
+cells); release 1.2 is release 1.1's layout with ECO 1 (Mistigris-NBR
+ECO 1). The figures below are from the clean-checkout sign-off runs
+signoff-6 (release 1.1), signoff-eco1-1 (release 1.2) and signoff-spares-1
+(release 1.3) and their own checks (records closure-2, eco1-1 and
+spares-1), which agree but where a row names one of them.
 
 Pins and sides
 --------------
@@ -166,7 +168,7 @@ Block area (die)                            559.818 x 143.370 um
 Power at the workload (TT)                  209.9 mW (estimate)
 Static IR drop (limit 3% per rail)          1.04% VDD, 1.09% VSS (estimate)
 Clock insertion delay per clock pin         at most 348.6 ps at SS (see Clocks)
-Hold cells                                  4,968, 1.89% of cell area (limit 6%)
+Hold cells                                  4,968, 1.86% of cell area with the spares, 1.89% without (limit 6%)
 Scan chains                                 16, of 1,910 or 1,911 flops, 5 lockup latches
 ==========================================  ==========================================
 
@@ -193,7 +195,7 @@ The table is generated from the final DEF by ``scripts/pin_order.py`` in
 same script holds the LEF to the DEF. ``pin_order.txt`` among the views lists
 every pin of the block with its edge, layer and position.
 
-.. generated from views/eco1/pin_order.rst by make eco1-views-doc
+.. generated from views/eco1/pin_order.rst by make spares-views-doc
 
 =====  ========================================================================================================  =====  ==============  ==================
 Port   Pins, west to east                                                                                        Layer  Pitch (um)      x range (um)
@@ -271,14 +273,15 @@ model would add the clock pins' driver to every arc.
 Mean arrival of each clock's registers, midway between early and late
 arrival with the 5% derates, with the constraints' drivers, and the largest
 distance of the reference register from it over the three corners (release
-1.2, run views-load-3):
+1.3, run views-load-4; release 1.2's differs only by 0.1 ps at TT on
+clk_core):
 
-.. generated from views/eco1/arrivals_func.rst by make eco1-views-doc
+.. generated from views/spares/arrivals_func.rst by make spares-views-doc
 
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
 ==========  ========  ========  ========  ================
-clk_core       322.4     254.4     219.4  no port budget
+clk_core       322.4     254.5     219.4  no port budget
 clk_ctl        332.1     254.0     211.1  0.1 ps
 clk_hrx        324.2     250.5     210.3  0.0 ps
 clk_htx        337.8     262.2     221.4  0.1 ps
@@ -289,7 +292,7 @@ clk_nand       317.9     247.9     210.7  0.3 ps
 
 In the shift mode:
 
-.. generated from views/eco1/arrivals_shift.rst by make eco1-views-doc
+.. generated from views/eco1/arrivals_shift.rst by make spares-views-doc
 
 ==========  ========  ========  ========  ================
 Clock       SS (ps)   TT (ps)   FF (ps)   Reference offset
@@ -354,55 +357,58 @@ Hold buffers and delay cells are counted on the final database, one timer
 session a corner and mode, and each is put in the round that inserted it, the
 path class that it mends and the corner where the hold slack through it is
 least. Every cell binds at FF. The tables below are the output of
-``scripts/hold_table.py`` (``make eco1-own-checks``) on the database of
-release 1.2, the ECO layout of the clean-checkout run signoff-eco1-1
-(``build/eco1/final.odb``), copied unchanged. The ECO is the fifth round,
-``eco1``, and added no hold cell. Release 1.1's tables (signoff-6,
-``build/nbr/final.odb``) are the same but for that row and the shares,
-which move by at most 0.01 points because the ECO's 85 cells raise the cell
-area from 18,046.5 to 18,054.1 um2.
+``scripts/hold_table.py`` (``make spares-own-checks``) on the database of
+release 1.3, the spare layout of the clean-checkout run signoff-spares-1
+(``build/spares/final.odb``), copied unchanged. ECO 1 is the fifth round,
+``eco1``, and the spare cells the sixth, ``spares``; neither added a hold
+cell. The shares count the spares in the standard-cell area (18,281.2 um2);
+without them it is release 1.2's 18,054.1 um2, and the 4,968 cells take
+1.89% of it. Release 1.2's tables (signoff-eco1-1, ``build/eco1/final.odb``)
+are the same but for the last round's row, the shares and 0.2 ps of hold
+slack at SS.
 
 .. generated by scripts/hold_table.py in make own-checks, copied unchanged
 
-Hold cells of build/eco1/final.odb by round. A cell belongs to the round after which it stands in every later stage database, and to the corner where the hold slack through it is least in the final database, over func and shift.
+Hold cells of build/spares/final.odb by round. A cell belongs to the round after which it stands in every later stage database, and to the corner where the hold slack through it is least in the final database, over func and shift.
 
-=========  =====================  =====================  ========  ========  ========  =====  ========  =======
-Round      Constraints            Parasitics             SS binds  TT binds  FF binds  Cells  Area um2  Share %
-=========  =====================  =====================  ========  ========  ========  =====  ========  =======
-cts        func, scan_en free     placement estimate            0         0      1675   1675     129.1     0.72
-route      func, scan_en free     global-route estimate         0         0       326    326      27.5     0.15
-eco        func, scan_en free     extracted                     0         0      1743   1743     102.1     0.57
-eco_shift  shift                  extracted                     0         0      1224   1224      82.1     0.45
-eco1       ECO 1 edit, no repair  extracted                     0         0         0      0       0.0     0.00
-Total                                                           0         0      4968   4968     340.9     1.89
-=========  =====================  =====================  ========  ========  ========  =====  ========  =======
+=========  ======================  =====================  ========  ========  ========  =====  ========  =======
+Round      Constraints             Parasitics             SS binds  TT binds  FF binds  Cells  Area um2  Share %
+=========  ======================  =====================  ========  ========  ========  =====  ========  =======
+cts        func, scan_en free      placement estimate            0         0      1675   1675     129.1     0.71
+route      func, scan_en free      global-route estimate         0         0       326    326      27.5     0.15
+eco        func, scan_en free      extracted                     0         0      1743   1743     102.1     0.56
+eco_shift  shift                   extracted                     0         0      1224   1224      82.1     0.45
+eco1       ECO 1 edit, no repair   extracted                     0         0         0      0       0.0     0.00
+spares     spare cells, no repair  extracted                     0         0         0      0       0.0     0.00
+Total                                                            0         0      4968   4968     340.9     1.86
+=========  ======================  =====================  ========  ========  ========  =====  ========  =======
 
-Hold cells of build/eco1/final.odb by path class.
+Hold cells of build/spares/final.odb by path class.
 
-====================================  ===  =====  ===  =========  ====  ========  ========  ========  =====  ========  =======
-Path class                            cts  route  eco  eco_shift  eco1  SS binds  TT binds  FF binds  Cells  Area um2  Share %
-====================================  ===  =====  ===  =========  ====  ========  ========  ========  =====  ========  =======
-SRAM inputs                           649     15  758         16     0         0         0      1438   1438      95.2     0.53
-Die-port, host and AXI inputs         456    115  102          0     0         0         0       673    673      54.6     0.30
-Scan stitch hops                      501    190  867         25     0         0         0      1583   1583     104.2     0.58
-Between domains, timed only in shift    0      0    0       1183     0         0         0      1183   1183      79.7     0.44
-Other functional paths                 69      6   16          0     0         0         0        91     91       7.2     0.04
-====================================  ===  =====  ===  =========  ====  ========  ========  ========  =====  ========  =======
+====================================  ===  =====  ===  =========  ====  ======  ========  ========  ========  =====  ========  =======
+Path class                            cts  route  eco  eco_shift  eco1  spares  SS binds  TT binds  FF binds  Cells  Area um2  Share %
+====================================  ===  =====  ===  =========  ====  ======  ========  ========  ========  =====  ========  =======
+SRAM inputs                           649     15  758         16     0       0         0         0      1438   1438      95.2     0.52
+Die-port, host and AXI inputs         456    115  102          0     0       0         0         0       673    673      54.6     0.30
+Scan stitch hops                      501    190  867         25     0       0         0         0      1583   1583     104.2     0.57
+Between domains, timed only in shift    0      0    0       1183     0       0         0         0      1183   1183      79.7     0.44
+Other functional paths                 69      6   16          0     0       0         0         0        91     91       7.2     0.04
+====================================  ===  =====  ===  =========  ====  ======  ========  ========  ========  =====  ========  =======
 
-Binding corner and mode of the hold cells of build/eco1/final.odb, and the final hold slack.
+Binding corner and mode of the hold cells of build/spares/final.odb, and the final hold slack.
 
 ======  =====  ===========  ========  ===========  ===========
 Corner  Mode   Binds cells  Area um2  Hold WNS ps  Hold TNS ps
 ======  =====  ===========  ========  ===========  ===========
-SS      func             0       0.0         13.4          0.0
-SS      shift            0       0.0         13.4          0.0
-TT      func             0       0.0         13.1          0.0
-TT      shift            0       0.0         13.1          0.0
-FF      func          3748     258.4          8.1          0.0
-FF      shift         1220      82.5          8.1          0.0
+SS      func             0       0.0         13.6          0.0
+SS      shift            0       0.0         13.6          0.0
+TT      func             0       0.0         13.3          0.0
+TT      shift            0       0.0         13.3          0.0
+FF      func          3746     258.3          8.1          0.0
+FF      shift         1222      82.6          8.0          0.0
 ======  =====  ===========  ========  ===========  ===========
 
-Hold buffers and delay cells: 4968 cells, 340.9 um2 of 18054.1 um2 standard-cell area, 1.89% against the limit of 6%. SRAM clock delay: 0 stages, 0.0 um2, not counted as hold cells.
+Hold buffers and delay cells: 4968 cells, 340.9 um2 of 18281.2 um2 standard-cell area, 1.86% against the limit of 6%. SRAM clock delay: 0 stages, 0.0 um2, not counted as hold cells.
 
 66 data cells are timed only in shift at some corners and not at others. They are counted in the class of their binding corner.
 
@@ -410,17 +416,72 @@ Hold buffers and delay cells: 4968 cells, 340.9 um2 of 18054.1 um2 standard-cell
 
 .. end of generated tables
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 carries 1,989 spare cells in 99 clusters (Mistigris-NBR spare
+cells): in each, two INVx1, two NAND2x1, two NOR2x1, three AND2x2, one each
+of OR2x2, XOR2x1, AO22x1, OA21x2 and BUFx2, two AO21x1, two SDFHx1 flops
+and a TIEHIx1 and TIELOx1 pair, all RVT; the nine clusters near the reset
+synchronizers hold a DFFASRHQNx1 as well. Every register of the block has a
+spare of each kind within 30 um. The view ``views/spares/spare_cells.csv``
+(``make spare-view``) lists every spare's name, kind, cluster, cell, place,
+orientation and tie nets; the sign-off's rebuilt check holds it to a fresh
+build.
+
+A later change that uses the spares:
+
+* Edits V1 and M2 to M7 and their vias only. The base layers are the cells'
+  own, up to and including M1: no cell, filler, tap or M1 shape moves, and
+  the supply straps stay. A spare's pins are on M1 and are reached by a V1.
+* Frees a spare input by cutting its branch of the cluster's tie net at the
+  pin (spare_<cluster>_hi or spare_<cluster>_lo); the rest of the tie net
+  stays. A spare's outputs are open and take the new load directly.
+* For a spare SDFHx1 moves CLK from the low tie net onto a leaf net of its
+  clock (an ungated one unless the signal belongs to a gated group), D onto
+  the new logic, and SE from the high tie net, where it rests at least
+  leakage, either to the low tie net (off scan: the flop is then not
+  scanned, and the change says so) or to scan_en with the flop spliced into
+  a chain of its own domain, one hop cut and the chain report and patterns
+  regenerated (Mistigris-NBR spare cells, Scan). SI stays on the low tie net
+  off scan.
+* Rechecks hold at FF for a new flop and setup for any path it lengthens.
+
+What release 1.3 changes for the chip: it reloads the netlist, the DEF and
+GDS, the SPEF and the Liberty views and func arrival table in
+``views/spares``. The Liberty tables move by at most 2.9 ps on a setup
+constraint and 1.9 ps on a clock-to-output arc, and no interface's worst
+slack through the model moves by more than 0.4 ps (run views-load-4). The
+LEF holds release 1.2's lines, with the supply pins listed first, so a chip
+that compares text reloads it too. The func and shift SDC, the black box,
+the pin order, the shift arrivals and the scan chains are release 1.2's.
+
 Status
 ------
 
-These notes describe release 1.2 (commit 09900a0, sources of a57162a).
-A clean checkout of it rebuilt release 1.1's database byte for byte, passed
-the whole sign-off of release 1.1 (run signoff-7) and of ECO 1 (run
-signoff-eco1-1), both with SIGNOFF PASS and nothing pending, the release bars
-of ECO 1 on the same build (run release-3), and the project's own checks on
-both layouts (record eco1-1).
+These notes describe release 1.3 (commit 50d8294, sources of
+1f0e129). A clean checkout of 1f0e129 rebuilt the databases of releases 1.1
+and 1.2 byte for byte, passed the whole sign-off of the spare layout (run
+signoff-spares-1) with SIGNOFF PASS and nothing pending, the release bars on
+the same build (run release-4), and the project's own checks and the spare
+check on the spare layout (record spares-1).
 
-What release 1.2 changes for the chip:
+What release 1.3 changes for the chip:
+
+* 1,989 spare cells in 99 clusters, tied off and driving nothing, for a
+  later change in metal and vias alone (Spare cells and metal-only changes,
+  above). The function, the pins, the registers, release 1.2's cells and
+  their places and the clock trees are unchanged.
+* Reload the netlist, the DEF and GDS, the SPEF, the Liberty views and the
+  func arrival table from ``views/spares`` and ``build/spares/views``, and
+  take the spare view ``views/spares/spare_cells.csv``.
+* The LEF has release 1.2's lines in another order. The SDC of both modes,
+  the pin order, the black box, the shift arrivals and the scan chains are
+  release 1.2's, and so are the clock insertion, skew, hold-cell count and
+  IR figures above.
+
+Release 1.2 (commit 09900a0, sources of a57162a, runs signoff-7,
+signoff-eco1-1 and release-3) changed, against 1.1:
 
 * Counter reads across a link reset return the count before the clear, 0 or
   the count since (see Resets), so the software rule of release 1.1 can go.
@@ -435,4 +496,4 @@ Release 1.1 (commit 826b9fc, sources of 9dcdb5a, runs signoff-6 and
 release-2) has the same pins, LEF and black box; a chip that keeps it keeps
 its counter rule. Release 1.0 (commit 7ee19c1, record closure-1) kept only
 2.4 ps of hold at FF and allowed clk_ctl to lead clk_core by 15 ps; a chip
-that took it should move to 1.2.
+that took it should move to 1.3.

@@ -17,7 +17,7 @@ Plan
 Changes served
 ~~~~~~~~~~~~~~
 
-We walked each kind of change against the routed netlist of release 1.2, with
+Each kind of change was walked against the routed netlist of release 1.2, with
 the instance and net names of its final DEF. Every functional flop is an
 SDFH scan flop with only a QN output, and synchronous resets sit in the logic in front
 of D (mostly an AO32 with reset_n on one pin). Synthesis has also folded many
@@ -37,7 +37,7 @@ New sticky status bit
 ^^^^^^^^^^^^^^^^^^^^^
 
 Bit 1 of LINK_STATUS (0x0004) is reserved, and the read decode of that
-address already exists. We use it for a link-lost bit. It is set in every
+address already exists. The walk uses it for a link-lost bit. It is set in every
 clk_ctl cycle in which the synchronized link_up is low, cleared by a read of
 LINK_STATUS and by the clk_ctl reset. Set wins over clear, and a read returns
 the value from before its own clear. The event is already in clk_ctl
@@ -64,7 +64,7 @@ The flop D is OA21(set, NOR2(QN, clear), reset_n). The read term goes into
 ``_089302_``, the bit-1 read value that runs from INV ``_144685_`` to pin A1
 of AO32 ``_144686_``, whose output is the D of
 ``u_regs.s_axi_rdata\[1\]$_DFFE_PP_``. That net is cut at ``_144686_/A1``
-and the AO21 output takes the pin. We evaluated the cone of that D to confirm
+and the AO21 output takes the pin. The cone of that D was evaluated to confirm
 that ``_077839_`` is exactly read_word = 1, that ``_089302_`` is only masked
 by the address error and read_decode, and that it is 0 for word 1.
 
@@ -122,7 +122,7 @@ Deframer (u_rx_link, clk_hrx). A flit whose valid drops before w3 is also
 NAKed, so nak_needed gains the term link_up & in_flit & ~in_valid. Synthesis
 folded nak_needed & ~nak_outstanding, together with the reset, into AO331
 ``_141865_``. Its output ``_086477_`` drives nak_toggle (AO32 ``_141867_``
-and INV ``_141866_``) and nak_outstanding (AO221 ``_142124_``). We checked
+and INV ``_141866_``) and nak_outstanding (AO221 ``_142124_``). It was checked
 that ``_086477_`` is 1 in reset and 0 whenever check is low.
 
 * Cut ``_086477_`` after ``_141865_/Y``. The spare AO21 takes the three loads.
@@ -152,16 +152,16 @@ Polarity and enable fixes
 
 Polarity (dp3_read inverted). The pin is driven by QN ``_030627_`` of
 ``g_port\[3\].u_port.u_phy.read$_DFF_P_``, then INVx1 ``_091590_``, net
-``net11227`` and the output buffer ``output11227``. We cut ``net11227`` at
-``output11227/A`` and insert a spare INV. The same fix can be made without a
+``net11227`` and the output buffer ``output11227``. The fix cuts ``net11227`` at
+``output11227/A`` and inserts a spare INV. The same fix can be made without a
 spare by moving ``output11227/A`` onto ``_030627_`` and leaving
 ``_091590_`` without a load, at the cost of 14 um more wire on the flop's QN.
 
 Enable (dp3_in_valid taken only while dp3_read is high). The pin goes through
 ``input10726`` and ``net10726`` to AND2 ``_111672_`` (the reset gate), then
 hold buffer ``hold18010`` to D of
-``g_port\[3\].u_port.u_phy.in_valid_pin$_DFF_P_``. We cut ``net10726`` at
-``input10726/Y`` and insert AND2(``net10726``, ``net11227``).
+``g_port\[3\].u_port.u_phy.in_valid_pin$_DFF_P_``. The fix cuts ``net10726`` at
+``input10726/Y`` and inserts AND2(``net10726``, ``net11227``).
 
 * Spares: 1 INV and 1 AND2, at the north-band site near (350, 136) um.
   Wires are 14 um and 23 um.
@@ -349,6 +349,13 @@ spares the largest distances are 25.5 to 27.9 um for the kinds of scope
 between clusters) and 17.5 um for the reset flop (run spares-1). The own
 check ``make spare-report`` holds the bound.
 
+.. figure:: spares.png
+
+   Release 1.3's die from its final DEF: the spare cells of the 99 clusters
+   (red), the SRAMs (grey) and the registers (blue, darker where more of them
+   share a pixel); ``make spares-image``, reduced by ``make
+   spares-doc-images`` from the build of run signoff-spares-1.
+
 Ties
 ~~~~
 
@@ -439,3 +446,103 @@ the grid's straps on M2 (rail stubs), M5, M6 and M7. A metal-only change may
 therefore edit V1 and M2 to M7 with their vias, and reaches a spare by a V1 on
 its M1 pin; it keeps every cell, filler, tap and M1 shape, and the supply
 straps. The GDS of release 1.3 is the base that the chip freezes.
+
+Layout edit
+-----------
+
+``make spares`` runs the edit on release 1.2's final database
+(``build/eco1/final.odb``), in ``build/spares``, stage by stage:
+
+1. Sites (``scripts/spare_sites.py``): every spare's master, site and
+   orientation, from release 1.2's DEF.
+2. Placement (``flow/spares_patch.tcl``): each spare is created on its site,
+   the fillers under it are destroyed, its inputs join its cluster's tie
+   nets, and ``check_placement`` must pass. No other cell is moved or
+   legalised. The layout uses no decap cells, and a filler carries no part
+   of the supply grid: the M1 rails are the grid's own followpin stripes, so
+   taking a filler out opens no rail and moves no strap.
+3. Tie routing (``scripts/spare_hold_nets.py``, ``flow/spares_route.tcl``,
+   ``scripts/spare_splice.py``): in a scratch copy of the placed DEF every
+   clock net is special wiring, which the router keeps as it stands; the
+   router routes the 198 tie nets and may move signal wires to reach the
+   spares' pins. The routed nets go back into the placed layout, every net
+   is compared with release 1.2's wiring, and a changed clock net fails.
+4. Read-back (``flow/spares_load.tcl``): the routed DEF is read into a fresh
+   session with the floorplan's supply rules, checked for placement, routing
+   rules and antennas, extracted and timed.
+5. Finish (``flow/spares_finish.tcl``): the gaps that the spares left are
+   filled (FILLER_SPARE_*), the old fill stays, then the final database, the
+   GDS and the layout picture; ``make spares-image`` draws the spare map.
+
+Sign-off
+--------
+
+``signoff/nbr_spares.toml`` (name nbr-spares) includes the locked limits
+unchanged. It judges release 1.2's sources (the RTL with ECO 1's patch) and
+takes release 1.2's synthesized netlist as ``files.synth``, so the
+equivalence check compares the spare layout with release 1.2's netlist; the
+spares drive nothing. Its [frozen] table starts from release 1.2's final DEF
+and keeps ports, netlist, logic, clock tree, placement, pins, pin order and
+outline, with the spares (spare_*) excepted: they are new cells and, for
+the clock tree, new flops with no clock.
+
+Goals set before the run: cells_added 1,989 exactly, cells_removed 0, and
+nets_rerouted at most 500: the 198 tie nets, the 244 signal nets that the
+router moved in the trial, and room for 58 more.
+
+``make spare-report`` holds the plan: each cluster's mix and names, every
+input on its own cluster's tie net, outputs open, no pin on a clock net or
+scan chain, each spare within 12 um of its cluster's centre, and the 30 um
+bound per kind. ``make spare-report-bad`` shows it failing on 15 broken
+copies of the layout: a cluster removed, an input left floating, an output
+connected, a flop clock on a clock net, a name off the pattern, a spare moved
+40 um, the bound at 1 um, and others.
+
+Figures, before and after
+-------------------------
+
+Release 1.2's figures are those of its clean-checkout sign-off (run
+signoff-eco1-1, own checks own-checks-eco1-1); release 1.3's those of run
+signoff-spares-1 and its own checks (own-checks-spares-1), both from a
+clean checkout; the density is ``make spares-density`` on the build of
+signoff-spares-1 (run spares-density-1).
+
+=====================================  ======================  ======================
+Figure                                 Release 1.2             Release 1.3
+=====================================  ======================  ======================
+Setup slack, SS, func                  +59.3 ps                +59.3 ps
+Hold slack, SS / TT / FF               +13.5, +13.2, +8.1 ps   +13.7, +13.3, +8.0 ps
+Hold cells                             4,968 (340.9 um2)       4,968 (340.9 um2)
+Hold-cell share, spares counted        1.89%                   1.86%
+Hold-cell share, spares not counted    1.89%                   1.89%
+Leakage (TT)                           2.93668 mW              2.93688 mW
+Total power at the workload (TT)       209.9017 mW             209.9043 mW
+Static IR drop, VDD / VSS              1.0441%, 1.0949%        1.0441%, 1.0949%
+Utilization, placement                 63.76%                  64.06%
+DRC markers outside stock rules        0                       0
+DRC stock-rule markers, not judged     102,177                 102,760
+Router violations                      0                       0
+Placement density, mean of 10 um bins  41.95%                  42.48%
+Densest 10 um bin                      93.4%                   93.4%
+Clock insertion, skew, SRAM advance    348.6, 44.0, 18.0 ps    348.6, 44.0, 18.0 ps
+=====================================  ======================  ======================
+
+Why they moved:
+
+* Setup and hold: no cell of release 1.2 moved, and the spares drive
+  nothing, but the tie nets and the 244 signal nets that the router moved
+  change the coupling beside some paths and clock wires. Hold at SS rose
+  by 0.18 ps on the same worst path because a moved net now runs beside its
+  data net (record spares-1); setup at SS did not move.
+* Leakage: the 1,989 spares at their tie states add 0.20 uW; the
+  plan's estimate at the tie states of least leakage is in Ties.
+* IR drop: the spares draw only leakage, so the drop does not move at the
+  precision reported. Total power rose 2.7 uW, mostly switching and clock
+  power on the moved wires.
+* Utilization and density: the spares' 227.1 um2 over the core; the
+  densest bin, at (370, 70) um, holds no spare.
+* DRC: of the 583 new stock-rule markers, most lie in the cells' own
+  layers (LIG, V0, M1, GATE) where spares stand beside fillers and cells,
+  and some in via rules on the moved wires (record spares-1); the deck ran
+  on the sign-off's draw of 168 windows only, and no marker outside the
+  stock rules was found there.
