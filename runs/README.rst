@@ -57,6 +57,16 @@ the records (``.rst``) say what each decisive run showed.
    own-checks-eco1-1, "own checks on the ECO layout, all pass", a57162a, , , , , , , own-checks-eco1-1.txt
    eco1-tests-1, "ECO bench on release 1.1, crossing skew, hold mutants", a57162a, , , , , , , eco1-tests-1.txt
    release-3, "ECO 1 release bars on the build of signoff-eco1-1, SIGNOFF PASS", "09900a0 (sources of a57162a)", +59.3, 0, "+8.1 (FF)", , 0 (deck), "18,054", eco1-1.rst
+   spares-trial-1, "spare edit and whole sign-off on a working build, FAIL (grid, ir, record)", "working tree before a6507fc", +59.3, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", spares-1.rst
+   spares-grid-1, "grid, ir, power and frozen after the supply fix, all pass", "working tree before a6507fc", , , , , , , spares-1.rst
+   views-load-4, "release 1.3 views loaded in a test die", "fa6503d (working build)", , , , , , , views-load-4.rst
+   signoff-spares-stop-1, "clean checkout, make signoff stopped at the spare layout's final stage", cfd1c47, , , , , , , spares-1.rst
+   signoff-spares-1, "clean checkout, releases 1.1 and 1.2 rebuilt exactly, release 1.3 SIGNOFF PASS", 1f0e129, +59.3, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", signoff-spares-1.txt
+   own-checks-spares-1, "own checks and spare check on the spare layout, all pass", 1f0e129, , , , , , , own-checks-spares-1.txt
+   spares-density-1, "placement density, release 1.2 and 1.3", "1f0e129 (build of signoff-spares-1)", , , , , , , spares-1.rst
+   spares-hold-trace-1, "worst hold path at SS on releases 1.2 and 1.3", "1f0e129 (build of signoff-spares-1)", , , "+13.583 (SS, own timer)", , , , spares-1.rst
+   signoff-eco1-parts-1, "release 1.2's drc, power and ir on the same build, for the before figures", "1f0e129 (build of signoff-spares-1)", , , , , 0 (deck), , spares-1.rst
+   release-4, "release 1.3 bars on the build of signoff-spares-1, SIGNOFF PASS", "50d8294 (sources of 1f0e129)", +59.3, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", release-4.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

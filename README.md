@@ -17,54 +17,55 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off and released. The current release is 1.2: release
-1.1's routed layout with ECO 1, a functional change that makes a counter read
+The block is signed off and released. The current release is 1.3: release
+1.2's routed layout with 1,989 spare cells in 99 clusters, tied off and
+ready for a later change in metal and vias alone, and nothing else changed
+in function, cells or clock trees (`doc/spares.rst`). Release 1.2 is release
+1.1's layout with ECO 1, a functional change that makes a counter read
 across a link reset return only the count before the clear, 0 or the count
-since (interface, Registers, Global registers; plan of the change in
-`doc/eco.rst`). `make signoff` from a clean checkout of commit a57162a,
-with the build folder empty, rebuilt release 1.1's database byte for byte,
-gave SIGNOFF PASS for it (run signoff-7) and for the ECO's configuration
-(run signoff-eco1-1), and every one of the project's own checks passed on
-both layouts. The release run of the ECO's configuration on that build (run
-release-3) passed the release bars. Release 1.1 (commit 826b9fc, runs
-signoff-6 and release-2) and 1.0 (7ee19c1) are listed under Releases below.
-The RTL of `rtl/` is frozen at release 1.1; the ECO lives in `eco/` as
-patches and a layout edit.
+since (`doc/eco.rst`). `make signoff` from a clean checkout signs off
+release 1.3 and checks that releases 1.1 and 1.2 rebuild byte for byte; the
+runs are listed under Releases below. The RTL of `rtl/` is frozen at release
+1.1; ECO 1 lives in `eco/` as patches and a layout edit, and the spare cells
+in `spares/` as tables and a layout edit.
 
 ## Targets and results
 
-Figures are those of release 1.2, from the clean-checkout run of the ECO's
-configuration, signoff-eco1-1, and its own checks (own-checks-eco1-1, record
-eco1-1 in `runs/`), and from the sizing run sizing-1. Release 1.1's figures
-(signoff-6, record closure-2) differ only where a row says so. Setup is at SS
-with 5% OCV and uncertainty, hold at each corner, both in the func and shift
-modes, with extracted parasitics.
+Figures are those of release 1.3, from the clean-checkout run of the spare
+configuration, signoff-spares-1, and its own checks (own-checks-spares-1,
+record spares-1 in `runs/`), and from the sizing run sizing-1. Release 1.2's
+figures (signoff-eco1-1, record eco1-1) differ only where a row says so.
+Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
+func and shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.3 ps at SS (func; 1.1: +59.7) | signoff-eco1-1, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.5 / +13.2 / +8.1 ps (FF in func and shift) | signoff-eco1-1, slack |
-| Host link budgets | 400 ps in and out | met | signoff-eco1-1, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-eco1-1, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-eco1-1, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.89% (4,968 cells, 341 um2; the ECO added none) | own-checks-eco1-1, hold account |
-| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-eco1-1, clock trees |
-| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | own-checks-eco1-1, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-eco1-1, clock trees |
-| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-eco1-1, clock trees |
-| SLVT share | at most 28% of cells | 3.48% | own-checks-eco1-1, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS (estimate: typical SRAM view, 4 mW an SRAM) | signoff-eco1-1, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-eco1-1, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-eco1-1, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-eco1-1, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); the patched RTL 86,518 | sizing-1, signoff-eco1-1 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-eco1-1, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.3 ps at SS (func; 1.2 the same) | signoff-spares-1, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.7 / +13.3 / +8.0 ps (FF in shift; 1.2: +13.5 / +13.2 / +8.1) | signoff-spares-1, slack |
+| Host link budgets | 400 ps in and out | met | signoff-spares-1, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-spares-1, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-spares-1, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.86% with the spares in the cell area, 1.89% without (4,968 cells, 341 um2; none added since 1.1) | own-checks-spares-1, hold account |
+| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-spares-1, clock trees |
+| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | own-checks-spares-1, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-spares-1, clock trees |
+| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-spares-1, clock trees |
+| SLVT share | at most 28% of cells | 3.41% (1.2: 3.48%; the spares are RVT) | own-checks-spares-1, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS, as 1.2 (estimate: typical SRAM view, 4 mW an SRAM) | signoff-spares-1, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-spares-1, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-spares-1, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-spares-1, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); release 1.2's RTL 86,518 | sizing-1, signoff-spares-1 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-spares-1, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-eco1-1 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% (patched RTL) | signoff-eco1-1, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) (patched RTL) | signoff-eco1-1, mutants |
-| ECO 1 held to release 1.1 | pins, pin order, outline, placement and clock tree unchanged | 0 changes in each | signoff-eco1-1, frozen |
-| ECO 1 bounds, set from the patch | at most 96 cells added, 0 removed, 200 nets rerouted | 85 added, 0 removed, 170 rerouted | signoff-eco1-1, goals |
+| Utilization of the final layout | none | 64.06% (63.76% without the spares) | signoff-spares-1, placement |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-spares-1 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% (release 1.2's RTL) | signoff-spares-1, coverage |
+| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-spares-1, mutants |
+| Spares held to release 1.2 | ports, netlist, logic, clock tree, placement, pins, pin order and outline unchanged but for the spares | 0 changes in each | signoff-spares-1, frozen |
+| Spare bounds, set before the run | 1,989 cells added, 0 removed, at most 500 nets rerouted | 1,989 added, 0 removed, 442 rerouted (198 tie nets, 244 moved) | signoff-spares-1, goals |
+| Spare distance bound | every register within 30 um of a spare of each kind | at most 27.9 um (OR2); reset flop 17.5 um from the reset synchronizers | own-checks-spares-1, spare report |
+| Leakage and power at the workload | none | 2.9369 mW leakage (1.2: 2.9367), 209.90 mW in all | signoff-spares-1, power |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -87,7 +88,9 @@ outline with scan, clock trees, routing and the hold ECO rounds, the hand-off
 views and their load test, the project's own checks, and the sign-off from a
 clean checkout with the release bars (releases 1.0 and 1.1), and ECO 1 on
 release 1.1's layout with its plan, review rows E1 to E7, bench, sign-off and
-release bars (release 1.2).
+release bars (release 1.2), and the spare cells on release 1.2's layout with
+their plan, review rows SC1 to SC6, own check, sign-off and release bars
+(release 1.3).
 
 Open:
 
@@ -99,7 +102,9 @@ Open:
   has run on 539 windows of release 1.1's layout, all clean. 301 were never
   drawn: 184 lie mostly under SRAMs, and 111 hold standard-cell rows (mostly
   the sparse strip south of the port engines' SRAMs and the die's west and
-  east edges).
+  east edges). On release 1.3's layout only the sign-off's own draw of 168
+  windows has run, so most spare clusters' windows have not been checked by
+  the deck.
 - The SRAMs have typical timing views only; their paths and power are
   estimates.
 - The equivalence proof runs with scan held off and without glitch or
@@ -140,42 +145,76 @@ Open:
   mutant reads the reset synchronizer across the hierarchy, so it runs in
   simulation only. On release 1.1 the crossing-skew test stops at the bench's
   limit of 20 errors, after three of the four pins.
-- ECO 1 moved the worst setup path at SS to one from the register block
-  (59.3 ps, 0.3 ps less than release 1.1's worst); the change was not traced.
+- Release 1.3: to reach the spares' pins the router moved 244 signal nets of
+  release 1.2 (nets_rerouted 442 with the 198 tie nets, bound 500), where
+  the plan wanted only the tie nets routed. Clock nets were held and none
+  changed. Holding every net left 28 to 43 spare pins without access (record
+  spares-1).
+- Release 1.3: tie wires and the moved signal wires can run beside a clock
+  wire. Some clock arrivals moved by 0.1 ps (each tree's insertion and
+  spread are release 1.2's). Keeping them a track off every clock wire was
+  tried and moved 43,665 nets, so it is not done.
+- Release 1.3: the Liberty views moved (at most 2.9 ps on a table, 0.4 ps on
+  any interface's worst slack, run views-load-4), so the chip reloads them;
+  the LEF holds release 1.2's lines in another order.
+- Release 1.3: a spare SDFHx1 rests with SE high, its state of least
+  leakage, so a change that uses one must move SE too; a spare flop that a
+  change uses is not scanned unless it is spliced into a chain
+  (`doc/spares.rst`, Scan). The metal-only rules (base layers up to M1)
+  are written down but not yet held by a check; the next change's sign-off
+  is to hold them.
+- Release 1.3: `make spares-drc-draws` (further DRC draws on the spare
+  layout, with the spare clusters that they cover) is written but has not
+  run; so far only the sign-off's own draw of 168 windows has run on 1.3.
+- Release 1.3: the hold moves at TT (+0.1 ps) and at FF in the shift mode
+  (-0.02 ps) are not traced; the move at SS (+0.18 ps) is (record spares-1).
+- CI (`.ci/run`) has not been rehearsed on a clean clone since the spare
+  steps were added to it.
 
 ## Releases
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
+| 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
 | 1.2 | 09900a0 (sources of a57162a) | signoff-7 (1.1 rebuilt) and signoff-eco1-1 (ECO 1), SIGNOFF PASS | release-3 (ECO 1), SIGNOFF PASS | +8.1 ps | ECO 1: counter reads across a link reset |
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
 | 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
 
-The chip should take release 1.2. Against 1.1 it changes what a counter read
-around a link reset returns and nothing else at the pins or in the registers.
-Its layout is release 1.1's with 85 cells added (80 AND gates and 5 buffers),
-none moved or removed, and 170 nets rerouted. The chip must reload the
-netlist, the SPEF, the GDS, the Liberty views (which move by at most 0.3 ps)
-and the stand-alone func SDC (its clk_ctl reference register changed). The
-LEF, pin order, black box, shift SDC and scan chains are unchanged (run
-views-load-3). Release 1.1's views stay in `views/`; software for a chip with
-release 1.1 keeps its counter rule.
+The chip should take release 1.3. Against 1.2 it adds 1,989 spare cells in
+99 clusters, tied off and driving nothing, for a later change in metal and
+vias alone; the function, the registers, the cells of release 1.2 and their
+places and the clock trees are unchanged, 8,293 fillers under the spares
+went and 754 came back around them, and 442 nets were routed (198 new tie
+nets, 244 signal nets moved to reach the spares' pins). The chip must reload
+the netlist, the DEF and GDS, the SPEF, the Liberty views (which move by at
+most 2.9 ps on a table and 0.4 ps on any interface's worst slack) and the
+func arrival table, from `views/spares` and `build/spares/views`. The LEF
+holds release 1.2's lines in another order; the SDC, pin order, black box,
+shift arrivals and scan chains are release 1.2's (runs views-load-4 and
+signoff-spares-1). The spare view `views/spares/spare_cells.csv` lists every
+spare for the chip's ECO team, and the integration notes say how a
+metal-only change uses them. Against 1.1, release 1.2 changed what a counter
+read around a link reset returns (ECO 1); software for a chip with release
+1.1 keeps its counter rule.
 
 The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
-| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | `views/eco1/` (release 1.2) and `views/` (release 1.1), committed; the sign-off's rebuilt checks hold them equal to a fresh build | `make eco1-views-copy`; `make views`, then `make views-copy` |
-| GDS, final netlist, SPEF (one for all corners) | `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make eco1-views`, `make views` |
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make spares-views`, `make eco1-views`, `make views` |
 
 To rebuild them, check out the release commit, point `build` at an empty
-folder and run `make signoff`. From a clean checkout of a57162a it took
-1 h 39 min (5,950 s) here (run signoff-7 and signoff-eco1-1: 15 cores, 47 GB, eight
-threads, nothing else running), of which each whole sign-off took about
-35 minutes (2,190 s for release 1.1, 2,004 s for ECO 1) and the flows, views and own checks the rest. The time follows the
-cores' speed and load: a clean-checkout run of af22e47, which had one
-sign-off where there are now two, took 1 h 46 min on another 15-core
-machine, with the sign-off's routing check alone about 28 min. `make views`
+folder and run `make signoff`. From a clean checkout of 1f0e129 it took
+1 h 43 min (6,174 s) here (run signoff-spares-1: 15 cores, 47 GB, eight
+threads; for its first 20 minutes a second build of the spare layout ran
+beside it on four threads). Of that, the flows of release 1.1, ECO 1 and
+the spare edit with the rebuild checks and views took 34 minutes, the one
+whole sign-off 58 minutes (3,499 s) and the own checks 11 minutes. The time follows the cores' speed and load: the clean run
+of a57162a, which signed off releases 1.1 and 1.2 in two whole sign-offs,
+took 1 h 39 min, and one of af22e47 took 1 h 46 min on another 15-core
+machine. `make signoff-1.1` and `make signoff-1.2` each add one whole
+sign-off and the own checks of that layout. `make views`
 alone takes a few minutes once `make finish` has run. The flow repeats
 exactly at its pinned thread counts: the DEF, netlist, SPEF and text views
 equal the ones that the release runs judged byte for byte, and the GDS
@@ -203,7 +242,13 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' stand-alone SDC, black box, GDS, pin order and clock arrivals |
 | `make views-copy`, `make views-doc` | the text views into the committed `views/`, and their tables into the integration notes |
 | `make views-load` | the views loaded in a test die and timed against the block's own timing |
-| `make signoff` | the whole flow from a clean build, the views, `signoff run signoff/nbr.toml` and the own checks, the check that release 1.1 rebuilt exactly, then ECO 1's build, views, `signoff run signoff/nbr_eco1.toml` and own checks |
+| `make signoff` | from a clean build, the whole flow, ECO 1 and the spare cells, the checks that releases 1.1 and 1.2 rebuilt byte for byte, release 1.3's views and their comparison with 1.2's, `signoff run signoff/nbr_spares.toml`, the own checks on the spare layout and the spare check |
+| `make spares` | the spare cells: sites, placement on release 1.2's database, tie routing, read-back, fill, GDS and picture, in `build/spares` |
+| `make spares-views`, `make spares-views-same`, `make spare-view`, `make spare-view-copy` | release 1.3's views, their comparison with release 1.2's, and the spare-cell view |
+| `make spares-own-checks`, `make spare-report`, `make spare-report-bad` | the own checks on the spare layout, the spare check and its 15 failing cases |
+| `make spares-equiv`, `make spares-density`, `make spares-image`, `make spares-tables` | the spare layout's equivalence to release 1.2's RTL, placement density against release 1.2, the spare map, and the plan tables rebuilt |
+| `make spares-views-doc`, `make spares-drc-draws` | the integration notes' generated tables from release 1.3's views, and further draws of the sign-off's DRC on release 1.3's layout with the windows and spare clusters that they cover |
+| `make signoff-1.1`, `make signoff-1.2`, `make eco1-rebuild` | the sign-offs of releases 1.1 and 1.2, and release 1.2's final DEF and netlist against the ones that signoff-eco1-1 judged |
 | `make eco1` | ECO 1: the patched copy of the sources and its synthesis, the layout edit on release 1.1's database, fill, GDS and picture, in `build/eco1` |
 | `make eco1-views`, `make eco1-views-copy`, `make eco1-views-doc` | ECO 1's views, their text copies in `views/eco1`, and their tables in the integration notes |
 | `make eco1-own-checks`, `make eco1-equiv` | the own checks on the ECO layout, and its equivalence to the patched RTL |
@@ -228,6 +273,9 @@ CI is `bash .ci/run`. The tools are named, and their own options kept, in
 - `doc/design_review.rst`: faults found in the plan, and what covers each.
 - `doc/eco.rst`: ECO 1, the change on release 1.1's layout that makes up
   release 1.2.
+- `doc/spares.rst`: the spare cells on release 1.2's layout that make up
+  release 1.3, with the changes they serve and how a metal-only change uses
+  them.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
 
