@@ -10,7 +10,10 @@ across a link reset), read against the requirements before the patch was
 written by a reviewer with no part in the change. Rows SC1 to SC6 are the
 findings on the plan of the spare cells (release 1.3), read against the plan
 and a trial layout by a reviewer with no part in it, before the layout edit
-was final.
+was final. Rows EC1 to EC6 are the findings on the plan of ECO 2 (the
+link-lost bit made from spares, release 1.4), read against the plan, the
+interface and a trial layout by a reviewer with no part in the change,
+before the layout that is signed off was made.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -480,3 +483,59 @@ Murphi runs pass under make model.
        sites. Pin access: every tie pin was routed with no violation. Clock
        leaves: the walk gives the leaf and the wire for each delay.
      - The sign-off's frozen and routing checks. Run spares-1.
+   * - EC1
+     - The plan said the scan view stays, and the spare plan that the patterns
+       need no change. A capture with read_word at 1 and read_decode high took
+       0 into s_axi_rdata[1] in release 1.3 and takes the unscanned link_lost
+       flop's value in 1.4, which the old patterns never modelled.
+     - serious
+     - The chains and scan view stay, but the pattern set is regenerated or
+       simulated again with the link_lost flop as a non-scan cell. The plan
+       (Scan) and the integration notes say so, and list what goes untested.
+     - None in the project: the chip's pattern tool.
+   * - EC2
+     - The first plan put the read term's OR in an AO21 of c20. Bit 1 of the
+       read value then ran 23 um to c20 and 51 um back on M5 to M7, and the
+       worst clk_ctl setup path (clk_core error pipe to s_axi_rdata[1]) lost
+       25 ps at SS, from +133.2 to +107.8 ps. The plan's timing section did not
+       name that path.
+     - minor
+     - The OR moves to spare_c46_or2_0, 11 um from _144686_, and the read
+       term is made in c20 by a spare AND2, so only the non-critical term
+       runs the long wire. The touched nets rise from 14 to 16 (a new net and
+       c46's tie net), and the bound with them, before the signed-off run.
+     - Run eco2-1 (paths before and after); sign-off slack.
+   * - EC3
+     - On the trial layout the clock leaf, which runs on M2 and M3 in release
+       1.3, was routed again on M2 to M7 with 38 more vias, because the
+       router's clock layers are M4 to M7. The clk_ctl spread at SS rose from
+       19.1 to 20.0 ps and the FF hold slack fell from 7.9 to 7.3 ps (an
+       input port path, through the mean clock arrival). The splice report
+       said no clock net changed while it listed the leaf.
+     - minor
+     - A new sink needs new wire on its leaf, and the router routes a net
+       whole, so the leaf is routed again; its layers are now M2 to M7 so it
+       can keep release 1.3's form. The splice report counts a changed clock
+       net even when the list allows it. The arrivals at every sink of the
+       leaf, before and after, are in the record.
+     - make eco2-paths; run eco2-1; the sign-off's clocks and slack checks.
+   * - EC4
+     - The plan said that the link is down after rst_ctl_n, so the bit is set
+       again at once. The link reset group does not include rst_ctl_n, and a
+       clk_ctl reset alone leaves the link up, so the first read returns 0.
+       The interface had it right.
+     - minor
+     - The plan takes the interface's rule.
+     - Bench run link_lost (rst_ctl_n with the link up and down).
+   * - EC5
+     - The plan cited a Tests section that it did not have.
+     - minor
+     - Added, with the bench cases and the mutants.
+     - The plan.
+   * - EC6
+     - The register table gave LINK_STATUS a reset value of 0, while bit 0
+       follows the link and bit 1 is set again after the reset while the
+       link is down.
+     - minor
+     - The table says "see text".
+     - The interface.

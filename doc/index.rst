@@ -13,3 +13,5 @@ Mistigris-NBR documents
   link reset safe, made on release 1.1's layout and released as 1.2.
 * Mistigris-NBR spare cells (spares.rst): the spare gates and flops added to
   release 1.2's layout for later metal-only changes, released as 1.3.
+* Mistigris-NBR ECO 2 (eco2.rst): the link-lost bit of LINK_STATUS, made from
+  spare cells in metal and vias alone on release 1.3's layout, released as 1.4.

@@ -405,13 +405,44 @@ Global registers
 Offset   Name               Type  Reset             Contents
 =======  =================  ====  ================  ============================================
 0x0000   ID                 RO    32'h4E425231      block identifier
-0x0004   LINK_STATUS        RO    0                 [0] link up
+0x0004   LINK_STATUS        RO    see text          [0] link up, [1] link lost (from release 1.4)
 0x0010   CRC_ERRORS         RO    0                 [15:0] flits with a bad CRC
 0x0014   SEQUENCE_ERRORS    RO    0                 [15:0] flits ahead of the expected seq
 0x0018   DUPLICATE_FLITS    RO    0                 [15:0] flits behind the expected seq
 0x001C   FRAMING_ERRORS     RO    0                 [15:0] words dropped outside a flit, and broken flits
 0x0020   PROTOCOL_ERRORS    RO    0                 [15:0] flits of the wrong type or state
 =======  =================  ====  ================  ============================================
+
+LINK_STATUS[0] is the link's state, as synchronized into clk_ctl through two
+stages, at the time the read is taken.
+
+LINK_STATUS[1], link lost, tells software that the link has been down at
+some time since its last read of LINK_STATUS, even if it came up again
+between two reads. It is present from release 1.4; releases 1.3 and earlier
+read 0 in this bit, which was reserved, so software that must serve both
+learns the release from the chip and not from this bit. The bit follows
+link_up as synchronized into clk_ctl (the value that bit 0 reads):
+
+* It is set at every clk_ctl edge that ends a cycle in which the
+  synchronized link_up is low.
+* It is cleared by a read of LINK_STATUS, at the clk_ctl edge after the one
+  that takes the read's address (arvalid and arready high). That is the edge
+  at which the read's data is taken, and the read returns the bit from before
+  its own clear.
+* A set and a clear at the same edge leave the bit set: set wins.
+* rst_ctl_n clears it. While the link is down after the reset it is set
+  again, so the first read of LINK_STATUS after rst_ctl_n returns 1 in bit 1
+  unless the link was up at every clk_ctl edge since the reset ended.
+* A link reset (any of rst_core_n, rst_hrx_n, rst_htx_n, rst_nand_n) takes
+  the link down, so it sets the bit with no read; the bit stays set after the
+  link is up again, until a read.
+
+So a drop and recovery between two reads reads 1 in bit 1 at the first read
+and 0 at the second (with bit 0 at 1 in both); a drop held across several
+reads reads 1 at each of them; a read whose data is taken at the edge that ends
+the first cycle of the drop returns the bit from before, and the next read
+returns 1. A drop of link_up of one clk_ctl period or less may be missed by the
+synchronizer; one of two periods or more is always seen.
 
 The counters wrap at 16 bits, are cleared by a link reset, and reach the
 register within 8 clk_ctl cycles of the event. rst_ctl_n leaves them

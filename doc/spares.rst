@@ -414,7 +414,9 @@ move SE as well as D and CLK:
 
 * Off scan (the simplest): SE and SI to the cluster's low tie net. The new
   flop is then not scanned; the change lists it as a flop without scan
-  coverage, and the patterns need no change.
+  coverage. The chains stay, but where the flop's output reaches a scanned
+  flop the patterns must be simulated again with it as a non-scan cell
+  (Mistigris-NBR design review, row EC1).
 * On scan: SE to the block's scan_en net, and the flop spliced into a chain
   of its own clock domain, by cutting one hop (a flop's QN to the next SI),
   taking the first flop's QN to the spare's SI and the spare's QN to the
