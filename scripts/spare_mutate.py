@@ -77,6 +77,14 @@ def connect(text, instance, pin, net):
 
 
 # EDITS
+def add_net(text, net):
+    start, end = section_bounds(text, "NETS")
+    if re.search(rf"\n\s*- {re.escape(net)}\s", text[start:end]):
+        raise EditError(f"net {net} is already in the layout")
+    text = text[:end + 1] + f"    - {net} + USE SIGNAL ;\n" + text[end + 1:]
+    return change_count(text, "NETS", 1)
+
+
 def remove_statements(text, section, prefix):
     spans = [statement_span(text, start) for start in statement_starts(text, section, prefix)]
     pieces = []
@@ -99,7 +107,7 @@ def remove_instances(text, prefix):
 def apply_edit(text, words):
     operation, arguments = words[0], words[1:]
     expected = {"none": 0, "remove-spares": 0, "remove-cluster": 1, "disconnect": 2,
-                "connect": 3, "rename": 2, "remaster": 2, "move": 3, "miscount": 2}
+                "connect": 3, "add-net": 1, "rename": 2, "remaster": 2, "move": 3, "miscount": 2}
     if operation not in expected or len(arguments) != expected[operation]:
         raise EditError(f"unknown edit or wrong arguments: {' '.join(words)}")
 
@@ -122,6 +130,8 @@ def apply_edit(text, words):
     if operation == "connect":
         find_statement(text, "COMPONENTS", arguments[0])
         return connect(text, *arguments), f"connected {arguments[0]} {arguments[1]} to {arguments[2]}"
+    if operation == "add-net":
+        return add_net(text, arguments[0]), f"added net {arguments[0]}"
     if operation == "rename":
         old, new = arguments
         start, stop = find_statement(text, "COMPONENTS", old)
@@ -161,6 +171,7 @@ def apply_edit(text, words):
 def read_case(path):
     edits = []
     expects = []
+    used = []
     with open(path) as case:
         for number, line in enumerate(case, 1):
             line = line.split("#")[0].strip()
@@ -171,22 +182,27 @@ def read_case(path):
                 edits.append(value.split())
             elif key == "expect" and value.strip():
                 expects.append(value.strip())
+            elif key == "used" and len(value.split()) >= 3:
+                used.append(" ".join(value.split()))
             elif key != "bound":
                 raise EditError(f"{path}: line {number} cannot be parsed")
     if not edits or len(expects) != 1:
         raise EditError(f"{path}: a case needs at least one edit and exactly one expect line")
-    return edits
+    return edits, used
 
 
 def main():
     parser = argparse.ArgumentParser(description="broken copy of a layout for the spare check")
-    parser.add_argument("case", help="case file (edit, expect and bound lines)")
+    parser.add_argument("case", help="case file (edit, expect, bound and used lines)")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-out", help="where the case's used lines go, as the check's table of used spares")
     args = parser.parse_args()
 
     try:
-        edits = read_case(args.case)
+        edits, used = read_case(args.case)
+        if used and not args.used_out:
+            raise EditError(f"{args.case}: the case has used lines, and no --used-out names their table")
         with open(args.def_path) as source:
             text = source.read()
         for words in edits:
@@ -197,6 +213,9 @@ def main():
         return 1
     with open(args.out, "w") as copy:
         copy.write(text)
+    if used:
+        with open(args.used_out, "w") as table:
+            table.write("\n".join(used) + "\n")
     return 0
 
 

@@ -161,6 +161,32 @@ def read_clusters(path):
     return clusters, scopes
 
 
+# One line per spare that a change has used: its instance, its kind, and the
+# inputs that the change left on a tie net of the spare's own cluster as
+# pin:state pairs (hi or lo), or "-" where every input is connected.
+def read_used(path):
+    used = {}
+    try:
+        table = open(path)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error.strerror}")
+    with table:
+        for number, line in enumerate(table, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            pairs = [] if words[2:] == ["-"] else [re.fullmatch(r"([^:]+):(hi|lo)", word) for word in words[2:]]
+            if len(words) < 3 or not all(pairs) or words[0] in used:
+                raise CannotRun(f"{path}: line {number} cannot be parsed or repeats a spare: {line.strip()}")
+            tied = {pair.group(1): pair.group(2) for pair in pairs}
+            if len(tied) != len(pairs):
+                raise CannotRun(f"{path}: line {number} names a pin twice: {line.strip()}")
+            used[words[0]] = (words[1], tied)
+    if not used:
+        raise CannotRun(f"{path}: no entries")
+    return used
+
+
 def expected_count(mix, scopes, cluster, kind):
     master, count, scope = mix[kind]
     return count if scope in scopes[cluster] else 0
@@ -420,12 +446,59 @@ def trace_chain(layout, macros, index, ports, spares, chain_nets):
             return None, f"scan chain {index} cannot be traced: {name} has no output net"
 
 
+# USED SPARES
+# A used spare drives at least one load that is no other spare, alone on its
+# net, and takes every input from the logic except those that the table
+# leaves on a tie net of its own cluster.
+def check_used(layout, macros, name, cluster, kind, tied, free, failures):
+    macro = macros[layout.components[name][0]]
+    outputs = []
+    for pin, direction in macro.pins.items():
+        net = layout.pin_net.get((name, pin))
+        if direction == "INPUT":
+            if pin in tied:
+                tie_net = f"spare_{cluster}_{tied[pin]}"
+                if net != tie_net:
+                    failures.append(f"used spare {name} {pin} is on {net or 'no net'}, the table leaves it on {tie_net}")
+            elif net is None:
+                failures.append(f"used spare {name} input {pin} is on no net")
+            elif TIE_NET_NAME.match(net):
+                failures.append(f"used spare {name} input {pin} is still on tie net {net}")
+            continue
+        if net is None:
+            failures.append(f"used spare {name} output {pin} drives nothing")
+            outputs.append((pin, "-", 0))
+            continue
+        if TIE_NET_NAME.match(net):
+            failures.append(f"used spare {name} output {pin} is on tie net {net}")
+        loads = 0
+        for instance, other_pin in layout.nets[net]:
+            if instance == name:
+                continue
+            if instance == "PIN":
+                loads += 1
+                continue
+            component = layout.components.get(instance)
+            direction = macros[component[0]].pins.get(other_pin) if component else None
+            if direction != "INPUT":
+                failures.append(f"used spare {name} output {pin} shares net {net} with the output {instance} {other_pin}")
+            elif instance not in free:
+                loads += 1
+        if not loads:
+            failures.append(f"used spare {name} output {pin} drives no load on net {net}")
+        outputs.append((pin, net, loads))
+    inputs = " ".join(f"{pin}:{state}" for pin, state in sorted(tied.items())) or "-"
+    return (name, kind, ", ".join(f"{pin} {net}" for pin, net, _ in outputs),
+            sum(loads for _, _, loads in outputs), inputs)
+
+
 # CHECK
 def check(args):
     started = time.time()
     macros = read_lef(args.lef)
     mix = read_mix(args.mix, macros)
     clusters, scopes = read_clusters(args.clusters)
+    listed = read_used(args.used) if args.used else {}
     layout = read_def(args.def_path, macros)
     parsed = time.time() - started
     failures = collections.defaultdict(list)
@@ -466,6 +539,26 @@ def check(args):
             failures["mix"].append(f"cluster {cluster} lacks {len(lacking)} of its {len(planned)} "
                                    f"spares: {', '.join(lacking[:6])}{' ...' if len(lacking) > 6 else ''}")
 
+    # USED SPARES
+    used = {}
+    for name, (kind, tied) in listed.items():
+        if name not in layout.components:
+            failures["used"].append(f"used spare {name} is not in the layout")
+        elif name not in spares:
+            failures["used"].append(f"used spare {name} is no spare of the mix")
+        elif spares[name][1] != kind:
+            failures["used"].append(f"used spare {name} is of kind {spares[name][1]}, the table gives {kind}")
+        elif kind in TIE_KINDS:
+            failures["used"].append(f"used spare {name} is a tie cell, which is never used")
+        else:
+            inputs = macros[layout.components[name][0]].inputs()
+            unknown = sorted(pin for pin in tied if pin not in inputs)
+            if unknown:
+                failures["used"].append(f"used spare {name} has no input {', '.join(unknown)}")
+            else:
+                used[name] = tied
+    free = {name: owner for name, owner in spares.items() if name not in used}
+
     # PLACEMENT
     positions = {}
     for name in spares:
@@ -499,15 +592,18 @@ def check(args):
             raise CannotRun(f"no register of scope {scope} in the layout")
         groups[scope] = (registers, numpy.array(register_xy))
     rows = []
+    shortfall = []
+    shortfall_rows = []
     for kind, (master, _, scope) in mix.items():
         if kind in TIE_KINDS:
             continue
         registers, register_xy = groups[scope]
-        spare_xy = numpy.array([positions[name] for name, (_, spare_kind) in spares.items()
+        spare_xy = numpy.array([positions[name] for name, (_, spare_kind) in free.items()
                                 if spare_kind == kind and name in positions]).reshape(-1, 2)
+        used_count = sum(1 for name in used if spares[name][1] == kind)
         if not len(spare_xy):
             failures["distance"].append(f"kind {kind} has no placed spare")
-            rows.append((kind, master, scope, len(registers), 0, None, None))
+            rows.append((kind, master, scope, len(registers), 0, used_count, None, None))
             continue
         nearest = numpy.empty(len(register_xy))
         for start in range(0, len(register_xy), 4096):
@@ -516,19 +612,31 @@ def check(args):
                         + numpy.abs(block[:, None, 1] - spare_xy[None, :, 1]))
             nearest[start:start + 4096] = distance.min(axis=1)
         index = int(nearest.argmax())
-        rows.append((kind, master, scope, len(registers), len(spare_xy), float(nearest[index]), registers[index]))
-        if nearest[index] > args.bound:
-            failures["distance"].append(f"kind {kind}: register {registers[index]} is {nearest[index]:.1f} um from "
-                                        f"the nearest spare, which exceeds the bound of {args.bound:g} um")
+        rows.append((kind, master, scope, len(registers), len(spare_xy), used_count, float(nearest[index]),
+                     registers[index]))
+        beyond = numpy.flatnonzero(nearest > args.bound)
+        if len(beyond):
+            outcome = "FAIL" if args.shortfall == "fail" else "SHORT"
+            shortfall.append(f"{outcome}  kind {kind}: register {registers[index]} is {nearest[index]:.1f} um from "
+                             f"the nearest spare, which exceeds the bound of {args.bound:g} um "
+                             f"({len(beyond)} of {len(registers)} registers beyond it)")
+            for register in beyond[numpy.argsort(-nearest[beyond], kind="stable")][:LISTED_PER_RULE]:
+                shortfall_rows.append((kind, registers[register], float(nearest[register])))
+            if len(beyond) > LISTED_PER_RULE:
+                shortfall_rows.append((kind, f"... and {len(beyond) - LISTED_PER_RULE} more", None))
 
     # CONNECTIONS
     clocks = clock_nets(layout, macros, ports)
     scans = scan_nets(layout, macros, ports, spares)
+    used_rows = []
+    for name, tied in used.items():
+        cluster, kind = spares[name]
+        used_rows.append(check_used(layout, macros, name, cluster, kind, tied, free, failures["used"]))
     for net in layout.nets:
         match = TIE_NET_NAME.match(net)
         if net.startswith("spare") and not (match and match.group(1) in clusters):
             failures["ties"].append(f"net {net} is off the tie net pattern")
-    for name, (cluster, kind) in spares.items():
+    for name, (cluster, kind) in free.items():
         master = layout.components[name][0]
         macro = macros[master]
         high, low = f"spare_{cluster}_hi", f"spare_{cluster}_lo"
@@ -573,12 +681,12 @@ def check(args):
     chain_nets = set()
     chained = 0
     for index in range(CHAIN_COUNT):
-        length, problem = trace_chain(layout, macros, index, ports, spares, chain_nets)
+        length, problem = trace_chain(layout, macros, index, ports, free, chain_nets)
         if problem:
             failures["chains"].append(problem)
         else:
             chained += length
-    for name in spares:
+    for name in free:
         for pin in macros[layout.components[name][0]].pins:
             net = layout.pin_net.get((name, pin))
             if net in chain_nets and net not in scans:
@@ -587,21 +695,38 @@ def check(args):
     # REPORT
     lines = [
         f"design        {args.def_path} ({layout.design})",
-        f"spares        {len(spares)} in {len(clusters)} clusters",
+        f"spares        {len(free)} left of {len(spares)} in {len(clusters)} clusters, {len(used)} used"
+        f"{' (' + args.used + ')' if args.used else ''}",
         f"registers     {len(groups['all'][0]) if 'all' in groups else 0} (spares left out)",
         f"clock nets    {len(clocks)} ({len(layout.clock_marked)} marked USE CLOCK)",
         f"scan chains   {CHAIN_COUNT} traced, {chained} cells on the chains",
         f"cluster size  largest offset from a planned centre {worst_offset[0]:.1f} um"
         f"{' (' + worst_offset[1] + ')' if worst_offset[1] else ''}, limit {CLUSTER_RADIUS_UM:.0f} um",
         "",
-        f"{'kind':<7} {'master':<26} {'scope':<6} {'registers':>9} {'spares':>6} {'worst um':>9} {'bound um':>9}  register",
+        f"{'kind':<7} {'master':<26} {'scope':<6} {'registers':>9} {'left':>6} {'used':>6} {'worst um':>9} "
+        f"{'bound um':>9}  register",
     ]
-    for kind, master, scope, registers, count, distance, register in rows:
+    for kind, master, scope, registers, count, used_count, distance, register in rows:
         worst = f"{distance:9.1f}" if distance is not None else f"{'-':>9}"
-        lines.append(f"{kind:<7} {master:<26} {scope:<6} {registers:>9} {count:>6} {worst} {args.bound:>9g}  {register or '-'}")
+        lines.append(f"{kind:<7} {master:<26} {scope:<6} {registers:>9} {count:>6} {used_count:>6} {worst} "
+                     f"{args.bound:>9g}  {register or '-'}")
     lines.append("")
+    if used_rows:
+        lines.append(f"{'used spare':<22} {'kind':<7} {'output net':<24} {'loads':>5}  inputs on a tie")
+        for name, kind, output, loads, tied in sorted(used_rows):
+            lines.append(f"{name:<22} {kind:<7} {output:<24} {loads:>5}  {tied}")
+        lines.append("")
+    if shortfall_rows:
+        lines.append(f"registers beyond {args.bound:g} um of a spare of their kind (farthest first)")
+        lines.append(f"{'kind':<7} {'register':<48} {'um':>7}")
+        for kind, register, distance in shortfall_rows:
+            lines.append(f"{kind:<7} {register:<48} {'' if distance is None else f'{distance:7.1f}':>7}")
+        lines.append("")
+    lines += [line for line in shortfall if line.startswith("SHORT")]
     total = 0
-    for rule in ("names", "mix", "placement", "distance", "inputs", "outputs", "ties", "clocks", "scan", "chains"):
+    failures["distance"] += [line[len("FAIL  "):] for line in shortfall if line.startswith("FAIL")]
+    for rule in ("names", "mix", "used", "placement", "distance", "inputs", "outputs", "ties", "clocks", "scan",
+                 "chains"):
         messages = failures.get(rule, [])
         total += len(messages)
         lines += [f"FAIL  {message}" for message in messages[:LISTED_PER_RULE]]
@@ -622,6 +747,13 @@ def main():
     parser.add_argument("--mix", required=True, help="kinds, masters and counts of a cluster")
     parser.add_argument("--clusters", required=True, help="cluster names and planned centres (um)")
     parser.add_argument("--bound", type=float, required=True, help="largest register to spare distance, um")
+    parser.add_argument("--used", help="table of the spares that a change has used, one line per spare: the "
+                        "instance, its kind, and the inputs that stay on a tie net of the spare's own cluster as "
+                        "pin:state pairs with state hi or lo (spare_c12_dff_0 dff SI:lo SE:lo), or '-' where every "
+                        "input is connected; '#' starts a comment. A used spare must drive a load, and it is left "
+                        "out of the spare counts and of the distance bound")
+    parser.add_argument("--shortfall", choices=("fail", "report"), default="fail",
+                        help="whether registers beyond the bound fail the check or are only listed")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
