@@ -14,7 +14,7 @@ TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-bad \
         model bench ci-function docs cts route eco finish place-image layout-image flow-ci check-route \
-        check-route-bad signoff signoff-1.1 signoff-1.2 clean FORCE
+        check-route-bad signoff signoff-1.1 signoff-1.2 signoff-1.3 clean FORCE
 
 all: place
 
@@ -275,22 +275,34 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 	exit $$status
 
 # SIGN-OFF
-# make signoff signs off the current release, 1.3 (the spare cells), and
-# checks that releases 1.1 and 1.2 rebuilt byte for byte: the spare build's
-# views first, since the sign-off holds the committed ones to them, then the
-# whole sign-off, the project's own checks on the layout, the spare check and
-# its failing cases. signoff-1.1 and signoff-1.2 keep the earlier releases'
-# sign-offs runnable. Each step runs even when one before it fails, and the
-# target fails if any does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# make signoff signs off the current release, 1.4 (ECO 2), and checks that
+# releases 1.1, 1.2 and 1.3 rebuilt byte for byte: the ECO build's views
+# first, since the sign-off holds the committed ones to them, then the whole
+# sign-off, the project's own checks on the layout, the spare check with the
+# spares that ECO 2 used, the mask list and ECO 2's paths. signoff-1.1,
+# signoff-1.2 and signoff-1.3 keep the earlier releases' sign-offs runnable.
+# Each step runs even when one before it fails, and the target fails if any
+# does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
+signoff: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
 	@status=0; \
 	  $(MAKE) release-rebuild || status=1; \
 	  $(MAKE) eco1-rebuild || status=1; \
+	  $(MAKE) spares-rebuild || status=1; \
+	  $(MAKE) eco2-views-same || status=1; \
+	  signoff run signoff/nbr_eco2.toml --out build/signoff-eco2 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco2-own-checks || status=1; \
+	  $(MAKE) mask-list mask-list-bad || status=1; \
+	  $(MAKE) eco2-paths || status=1; \
+	  exit $$status
+
+signoff-1.3: spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
+	@status=0; \
 	  $(MAKE) spares-views-same || status=1; \
 	  signoff run signoff/nbr_spares.toml --out build/signoff-spares $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) spares-own-checks || status=1; \
+	  $(MAKE) spares-rebuild || status=1; \
 	  exit $$status
 
 signoff-1.1: $(VIEWS)/pin_order.txt
@@ -346,3 +358,5 @@ include scripts/checks.mk
 include tools/equiv.mk
 include eco/eco1.mk
 include spares/spares.mk
+include eco/eco2.mk
+include eco/eco2-masks.mk

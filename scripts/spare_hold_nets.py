@@ -151,6 +151,7 @@ def main():
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--routed", default="spare_", help="prefix of the nets left to route")
+    parser.add_argument("--route-list", help="file naming the nets left to route, one a line, in place of --routed")
     parser.add_argument("--clock-margin-layers", default="",
                         help="layers on which held clock wires are widened by one track each side")
     parser.add_argument("--hold", choices=("all", "clock"), default="clock",
@@ -182,11 +183,20 @@ def main():
     if len(entries) != declared:
         sys.exit(f"{len(entries)} nets read, {declared} declared")
 
-    kept, held = [], []
+    routed = None
+    if args.route_list:
+        routed = {line.split()[0] for line in open(args.route_list) if line.strip() and not line.startswith("#")}
+        if not routed:
+            sys.exit(f"{args.route_list}: no nets named")
+    kept, held, found = [], [], set()
     for entry in entries:
         text = " ".join(l.strip() for l in entry)
         name = text.split()[1]
-        if name.startswith(args.routed):
+        if routed is not None and name in routed:
+            found.add(name)
+            kept.append("\n".join(entry))
+            continue
+        if routed is None and name.startswith(args.routed):
             kept.append("\n".join(entry))
             continue
         route_at = text.find("+ ROUTED")
@@ -203,6 +213,9 @@ def main():
         if statements:
             statements[0] = "+ ROUTED " + statements[0][4:]
         held.append("    " + head + ("\n      " + "\n      ".join(statements) if statements else "") + " ;")
+
+    if routed is not None and found != routed:
+        sys.exit(f"nets to route not in the design: {' '.join(sorted(routed - found))}")
 
     special_at = next(i for i, l in enumerate(lines) if l.startswith("SPECIALNETS "))
     special_end = next(i for i in range(special_at, len(lines)) if lines[i].startswith("END SPECIALNETS"))

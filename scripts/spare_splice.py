@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--routed", required=True, help="the scratch copy after routing")
     parser.add_argument("--start", required=True, help="the layout before the spares")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--touched", help="file naming the only nets that may change, clock nets included")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     head, placed, order, tail = nets(args.placed)
@@ -55,6 +56,10 @@ def main():
                 clocks.append(name)
         merged += entry
     new = [name for name in order if name not in start]
+    outside = []
+    if args.touched:
+        touched = {line.split()[0] for line in open(args.touched) if line.strip() and not line.startswith("#")}
+        outside = [name for name in changed + new if name not in touched]
     gone = [name for name in start if name not in placed]
     with open(args.output, "w") as f:
         f.write("\n".join(head + [f"NETS {len(order)} ;"] + merged + tail))
@@ -63,13 +68,14 @@ def main():
              f"old clock nets changed {len(clocks)}",
              f"old nets gone          {len(gone)}",
              f"nets left unrouted     {len(unrouted)}",
+             f"outside the list      {len(outside)}",
              "rerouted: " + " ".join(changed)]
     with open(args.report, "w") as f:
         f.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:5]))
-    if clocks or gone or unrouted:
+    print("\n".join(lines[:6]))
+    if (clocks and not args.touched) or gone or unrouted or outside:
         print(f"FAIL  clock nets changed: {' '.join(clocks)}; nets gone: {' '.join(gone)}; "
-              f"unrouted: {' '.join(unrouted[:20])}")
+              f"unrouted: {' '.join(unrouted[:20])}; outside the list: {' '.join(outside[:20])}")
         sys.exit(1)
 
 

@@ -11,7 +11,7 @@ TT_LIBS        = $(shell echo 'source flow/nbr/config.tcl; puts $$slow_libs' | F
                    | tr ' ' '\n' | grep RVT | sed 's/_SS_/_TT_/')
 
 .PHONY: spares spares-tables spares-views spares-views-same spare-view spares-own-checks spares-equiv \
-        spares-image spares-density spare-view-copy eco1-rebuild spares-drc-draws spares-drc-windows spares-views-doc spares-doc-images
+        spares-image spares-density spare-view-copy eco1-rebuild spares-drc-draws spares-drc-windows spares-views-doc spares-doc-images spares-rebuild
 
 $(SPARES) $(SPARES)/logs $(SPARES)/reports $(SPARE_VIEWS):
 	mkdir -p $@
@@ -188,3 +188,10 @@ doc/spares.png: $(SPARES)/reports/spares.png
 
 spares-doc-images: doc/spares.png
 	$(MAKE) doc/layout.png BUILD=$(SPARES) -o $(SPARES)/final.gds
+
+# RELEASE 1.3 REBUILT
+# The spare build must give the final DEF of release 1.3 exactly. The sums
+# were taken from a build whose views equal the committed views of 1.3, which
+# the sign-off of signoff-spares-1 held equal to the build it judged.
+spares-rebuild: $(SPARES)/final.gds
+	cd $(SPARES) && sha256sum -c $(CURDIR)/spares/release-1.3.sha256
