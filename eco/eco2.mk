@@ -149,10 +149,11 @@ eco2-spare-view: $(ECO2_VIEWS)/spare_cells.csv
 # The new paths' slack and the clock leaf's arrivals at each corner and mode,
 # on release 1.3's layout and on ECO 2's, in the own checks' timer session.
 ECO2_PATHS = $(ECO2)/paths
+PATH_LAYOUTS ?= spares eco2
 
 eco2-paths: eco2
-	@mkdir -p $(ECO2_PATHS); status=0; \
-	for layout in spares eco2; do \
+	@rm -rf $(ECO2_PATHS) && mkdir -p $(ECO2_PATHS); status=0; \
+	for layout in $(PATH_LAYOUTS); do \
 	  for mode in func shift; do \
 	    for corner in $(CHECK_CORNERS); do \
 	      sdc=constraints/nbr_$$mode.sdc; \
@@ -192,3 +193,5 @@ eco2-equiv: eco2
 # The sign-off's function checks on the patched sources, for CI.
 eco2-ci-function: $(ECO2)/design.json
 	signoff run signoff/nbr_eco2.toml --only lock,design,bench --out build/signoff-eco2-function
+
+include eco/eco2-tests.mk
