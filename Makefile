@@ -279,7 +279,8 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 # releases 1.1, 1.2 and 1.3 rebuilt byte for byte: the ECO build's views
 # first, since the sign-off holds the committed ones to them, then the whole
 # sign-off, the project's own checks on the layout, the spare check with the
-# spares that ECO 2 used, the mask list and ECO 2's paths. signoff-1.1,
+# spares that ECO 2 used and the mask list. make eco2-paths adds the report
+# of the new paths on both layouts. signoff-1.1,
 # signoff-1.2 and signoff-1.3 keep the earlier releases' sign-offs runnable.
 # Each step runs even when one before it fails, and the target fails if any
 # does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
@@ -294,7 +295,6 @@ signoff: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.tx
 	  signoff run signoff/nbr_eco2.toml --out build/signoff-eco2 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) eco2-own-checks || status=1; \
 	  $(MAKE) mask-list mask-list-bad || status=1; \
-	  $(MAKE) eco2-paths || status=1; \
 	  exit $$status
 
 signoff-1.3: spares-views spare-view build/spares/ties.txt build/spares/clusters.txt

@@ -193,5 +193,3 @@ eco2-equiv: eco2
 # The sign-off's function checks on the patched sources, for CI.
 eco2-ci-function: $(ECO2)/design.json
 	signoff run signoff/nbr_eco2.toml --only lock,design,bench --out build/signoff-eco2-function
-
-include eco/eco2-tests.mk
