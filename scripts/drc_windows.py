@@ -10,7 +10,7 @@ its place is the one grid cell that holds all its via cuts (see place). It exits
 files of one draw land on the same grid cell, or when a folder holds no
 window files: a draw that cannot be counted is never counted as covered.
 
-    drc_windows.py [--def FINAL.DEF] [--spares SPARE_CELLS.CSV] DIE_W DIE_H OUTDIR [OUTDIR ...]
+    drc_windows.py [--def FINAL.DEF] [--spares SPARE_CELLS.CSV] [--nets NETS] DIE_W DIE_H OUTDIR [OUTDIR ...]
 
 With --def, it also prints how much of each window the SRAM macros cover,
 for the windows drawn and not drawn, and a map of the die (north on top):
@@ -19,6 +19,10 @@ for the windows drawn and not drawn, and a map of the die (north on top):
 With --spares (the spare-cell view), it also prints how many spare cells and
 clusters lie in drawn windows (a cell by its lower-left corner; a cluster
 counts as drawn when all its cells are). It fails on a view with no cells.
+
+With --nets (a file naming nets, one a line) and --def, it also prints
+which windows the wiring of those nets passes through, and which of them
+were drawn: the windows that a metal-only change touched.
 
 Needs the klayout Python module.
 """
@@ -108,12 +112,46 @@ def spare_cells(csv_path):
     return cells
 
 
+def net_windows(def_path, names, nx, ny, cw, ch):
+    """Grid cells that the routed wiring of the named nets passes through."""
+    wanted = set(names)
+    found = set()
+    cells = set()
+    scale = None
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    for entry in text[start:end].split("\n    - ")[1:]:
+        name = entry.split()[0]
+        if name not in wanted:
+            continue
+        found.add(name)
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                px = last[0] if x == "*" else int(x) / scale
+                py = last[1] if y == "*" else int(y) / scale
+                points = [(px, py)] if last is None else [
+                    (last[0] + (px - last[0]) * k / 20, last[1] + (py - last[1]) * k / 20) for k in range(21)]
+                for qx, qy in points:
+                    cells.add((min(int(qx / cw), nx - 1), min(int(qy / ch), ny - 1)))
+                last = (px, py)
+    missing = wanted - found
+    if missing:
+        raise SystemExit(f"FAIL  nets not in {def_path}: {' '.join(sorted(missing))}")
+    return cells
+
+
 def main(argv):
     def_path = None
     spares_path = None
-    while len(argv) > 2 and argv[1] in ("--def", "--spares"):
+    nets_path = None
+    while len(argv) > 2 and argv[1] in ("--def", "--spares", "--nets"):
         if argv[1] == "--def":
             def_path = argv[2]
+        elif argv[1] == "--nets":
+            nets_path = argv[2]
         else:
             spares_path = argv[2]
         argv = argv[:1] + argv[3:]
@@ -180,6 +218,21 @@ def main(argv):
         part = sum(any(v) and not all(v) for v in clusters.values())
         print(f"spare cells in drawn windows: {drawn_cells} of {len(cells)}; "
               f"clusters wholly drawn: {full} of {len(clusters)}, partly: {part}")
+    if nets_path:
+        if not def_path:
+            print("FAIL  --nets needs --def")
+            return 1
+        names = [line.split()[0] for line in open(nets_path) if line.strip() and not line.startswith("#")]
+        if not names:
+            print(f"FAIL  {nets_path}: no nets named")
+            return 1
+        touched = net_windows(def_path, names, nx, ny, cw, ch)
+        drawn = sorted(touched & seen)
+        left = sorted(touched - seen)
+        print(f"windows that the wiring of the {len(names)} nets passes through: {len(touched)}, "
+              f"drawn {len(drawn)}, not drawn {len(left)}")
+        print("  drawn (column, row from the south-west): " + " ".join(f"{ix},{iy}" for ix, iy in drawn))
+        print("  not drawn: " + " ".join(f"{ix},{iy}" for ix, iy in left))
     return 1 if bad else 0
 
 
