@@ -14,10 +14,11 @@ ROUND_FACTS = {
     "eco_shift": ("shift", "extracted"),
     "eco1": ("ECO 1 edit, no repair", "extracted"),
     "spares": ("spare cells, no repair", "extracted"),
+    "eco2": ("ECO 2 edit, no repair", "extracted"),
 }
-# Later edits' stage databases, where given, are further rounds: ECO 1, then
-# the spare cells.
-LATER_ROUNDS = ("eco1", "spares")
+# Later edits' stage databases, where given, are further rounds: ECO 1, the
+# spare cells, then ECO 2.
+LATER_ROUNDS = ("eco1", "spares", "eco2")
 CLASSES = ("sram", "port", "scan", "shift_only", "functional")
 CLASS_TITLES = {
     "sram": "SRAM inputs",
@@ -168,7 +169,7 @@ def main():
     parser.add_argument("--classes", required=True, help="folder of <corner>-<mode>.txt class files")
     parser.add_argument("--account", required=True, help="folder of the hold account rows")
     parser.add_argument("--rounds", nargs="+", required=True, metavar="DEF",
-                        help="cts, route, eco and eco_shift DEF, then the ECO 1 edit's and the spare edit's where there are")
+                        help="cts, route, eco and eco_shift DEF, then the ECO 1 edit's, the spare edit's and ECO 2's where there are")
     parser.add_argument("--database", required=True, help="the final database, for the captions")
     parser.add_argument("--output", help="write the tables here as well")
     options = parser.parse_args()
