@@ -33,6 +33,23 @@ nbr-eco1,setup_slack_ns,0.059345
 nbr-eco1,synth_cells,86518
 nbr-eco1,timed_endpoints,129904
 nbr-eco1,wire_length_um,1.00235e+06
+nbr-eco2,bench_ack_turnaround_ns,8.861
+nbr-eco2,bench_link_rx_busy_pct,100
+nbr-eco2,bench_link_tx_busy_pct,100
+nbr-eco2,bench_port_word_pct,100
+nbr-eco2,cell_area_um2,18281.2
+nbr-eco2,core_area_um2,77242
+nbr-eco2,die_area_um2,80261.1
+nbr-eco2,excepted_endpoints,7674
+nbr-eco2,exceptions,32
+nbr-eco2,hold_slack_ns,0.008036
+nbr-eco2,max_delays_ns,6.176
+nbr-eco2,period_ns,0.714
+nbr-eco2,power_mw,209.907
+nbr-eco2,setup_slack_ns,0.059601
+nbr-eco2,synth_cells,86398
+nbr-eco2,timed_endpoints,129906
+nbr-eco2,wire_length_um,1.00412e+06
 nbr-spares,bench_ack_turnaround_ns,8.861
 nbr-spares,bench_link_rx_busy_pct,100
 nbr-spares,bench_link_tx_busy_pct,100
