@@ -496,14 +496,16 @@ Murphi runs pass under make model.
    * - EC2
      - The first plan put the read term's OR in an AO21 of c20. Bit 1 of the
        read value then ran 23 um to c20 and 51 um back on M5 to M7, and the
-       worst clk_ctl setup path (clk_core error pipe to s_axi_rdata[1]) lost
-       25 ps at SS, from +133.2 to +107.8 ps. The plan's timing section did not
-       name that path.
+       worst setup path into s_axi_rdata[1] (from a clk_core error pipe flop)
+       fell from +216.4 to +107.9 ps at SS in the own timer session, and with
+       it the worst clk_ctl setup slack from +133.2 to +107.8 ps. The plan's
+       timing section did not name that path.
      - minor
      - The OR moves to spare_c46_or2_0, 11 um from _144686_, and the read
        term is made in c20 by a spare AND2, so only the non-critical term
        runs the long wire. The touched nets rise from 14 to 16 (a new net and
        c46's tie net), and the bound with them, before the signed-off run.
+       The path now reads +169.0 ps: the OR2 itself costs the rest.
      - Run eco2-1 (paths before and after); sign-off slack.
    * - EC3
      - On the trial layout the clock leaf, which runs on M2 and M3 in release

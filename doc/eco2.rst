@@ -199,7 +199,167 @@ One old path changes: bit 1 of the read value, which passes the OR2 on its
 way from ``_089302_`` to ``_144686_``. Its worst start is a clk_core flop
 (``u_dispatch`` error pipe), so it is timed in the 714 ps of clk_core to
 clk_ctl, and it is the worst setup path into clk_ctl. The first plan put
-the OR in c20 and stretched this path by 74 um of wire, for 25 ps (row EC2).
+the OR in c20 and stretched this path by 74 um of wire, which took its slack
+at SS from +216.4 to +107.9 ps in the own timer session (row EC2); with the
+OR2 in c46 it reads +169.0 ps.
 
 A hold fix, if one were needed, may use only spares that are already
 placed, such as ``spare_c20_buf_0`` (BUFx2) of the same cluster.
+
+Layout edit
+-----------
+
+``make eco2`` runs the edit on release 1.3's final database
+(``build/spares/final.odb``), in ``build/eco2``, stage by stage:
+
+1. Edit (``flow/eco2_patch.tcl`` with ``eco/eco2-layout.tcl``): every cell
+   is set LOCKED, the pins of the walk are cut and joined, and the script
+   fails if any cell was added, removed, moved or changed its master. The
+   nets whose pins changed lose their wires and are listed (16).
+2. Routing (``flow/eco2_route.tcl``): in a scratch copy of the edited DEF,
+   every other net, clocks included, becomes special wiring with its
+   shapes as they stand, and the router routes the 16 nets round them. The
+   splice (``scripts/spare_splice.py``) puts their wiring back into the
+   edited DEF and fails if any net outside the list changed.
+3. Read-back (``flow/spares_load.tcl``): the routed DEF read into a fresh
+   database with the supply rules, ``check_placement``, the router's DRC
+   check and extraction.
+4. Fill, GDS and picture (``flow/spares_finish.tcl``): release 1.3's fill
+   stays, and the step fails if the fill step finds an empty site. The GDS
+   is streamed as for every release.
+
+The routing of the 16 nets took under a minute, with no violation left,
+and 376 um of wire, none of it on M1 (run eco2-1).
+
+Tests
+-----
+
+The bench patch (``eco/eco2-bench.patch``, on ECO 1's bench) was written
+from the interface text, not from the RTL patch. A package
+(``tb/nbr_tb_status_pkg.sv``) replays every LINK_STATUS read of a run
+against the interface's rule, edge by edge of clk_ctl, so the final reads of
+every run judge bit 1 as well. The test ``link_lost`` runs after
+``resets_ctl`` in one run (``+test=resets_ctl,link_lost``), because the
+bench holds at most twelve runs. It covers:
+
+* a drop and recovery between two reads (1, then 0 in bit 1);
+* a drop held across several reads (1 at each);
+* reads whose data are taken at the edge that ends the first cycle of a
+  drop and at the edges around it (placed on the clk_ctl edges F1 to F3,
+  and failed if the address is not taken at the edge aimed at);
+* rst_ctl_n with the link up (bit 1 stays 0) and with the link down;
+* a link reset with no read until the link is up again;
+* 13 recoveries read back to back, and many reads with the link up
+  throughout (bit 1 stays 0).
+
+``make eco2-bench-release`` runs the new run on release 1.3's RTL and on the
+patched RTL, in Verilator and in the simulator: it must fail on the first
+with LINK_STATUS errors (21 and 20) and pass on the second.
+``make eco2-mutants`` applies six mutants of the new logic and fails unless
+each is caught (run eco2-tests-1):
+
+=======================================  =============================================  ==========
+Mutant                                   Change                                         Errors
+=======================================  =============================================  ==========
+eco2_link_lost_set_bad                   no set                                         20
+eco2_link_lost_clear_bad                 no clear                                       20
+eco2_link_lost_clear_any_read_bad        cleared by a read of any register              9
+eco2_link_lost_priority_bad              clear wins over set                            4
+eco2_link_lost_read_after_clear_bad      read returns the bit after its own clear       19
+eco2_link_lost_reset_bad                 rst_ctl_n leaves the bit as it was             1
+=======================================  =============================================  ==========
+
+The priority mutant shows only when a set and a read's clear fall at the
+same edge, which the bench reaches through the back-to-back reads across
+the 13 recoveries; it was caught 2 to 5 times a run over seeds 1 to 12.
+
+The new run also passes on netlists in zero-delay simulation
+(``make eco2-bench-netlist``): the patched RTL's synthesized netlist and a
+netlist written from the ECO's final DEF. With real delays it does not run
+yet: the simulator reads SDF, but the bench drives inputs and samples
+outputs on the clock edge itself, which a netlist with 300 ps of clock
+insertion takes one cycle early (an AXI write response with no write at
+246 ns), so a delayed run needs the bench to drive and sample at the
+constraints' port delays. That is listed as open.
+
+Hand-off
+--------
+
+The views that changed are in ``views/eco2`` (``make eco2-views-copy``):
+the Liberty views at SS, TT and FF, the func SDC and the func arrival table,
+and the spare view without the seven spares that ECO 2 used. The LEF is
+release 1.3's byte for byte, and the shift SDC, pin order, black box and
+shift arrivals are release 1.2's, as in 1.3 (``make eco2-views-same``). The
+integration notes (LINK_STATUS link-lost bit) say what the chip reloads and
+keeps, give the mask list and the spares left by kind, and carry the
+software note for bit 1.
+
+The mask list (``make mask-list``) compares release 1.3's GDS with 1.4's
+layer by layer: the 12 layers V1 and M2 to M7 with their vias differ, and
+no other layer, M1 included. ``make mask-list-bad`` shows the list failing
+on a copy of release 1.3's GDS with one inverter moved by four sites, on
+M1 and 13 more layers.
+
+``make spare-report`` with the used spares (``eco/eco2-spares.txt``)
+counts the seven as used and holds them: every input off its tie but SE and
+SI of the flop, which stay on the low tie, and every output loaded. The
+1,982 spares left still give every register a spare of each kind within
+30 um; the OR2 and the OA21 were the tightest, at 28.8 and 28.4 um. Three
+new failing cases cover a used spare with an input on its tie, one whose
+output drives nothing, and a shortfall of the distance bound.
+
+Sign-off
+--------
+
+``signoff/nbr_eco2.toml`` includes the locked limits unchanged. Its
+[frozen] table starts from release 1.3's final DEF and keeps the base
+layers, placement, ports, pins, pin order, outline and clock tree, with
+one exception: ``spare_c20_dff_1``, the one new sink of the clk_ctl leaf.
+Its goals are the bounds above. Equivalence is to the patched RTL's own
+netlist (``make eco2-synth``), and the rtl check runs on the patched
+sources.
+
+``make signoff`` from a clean checkout of 5c40ee0 (run signoff-eco2-1)
+rebuilt releases 1.1, 1.2 and 1.3 byte for byte and gave SIGNOFF PASS for
+release 1.4 with 30 checks: 0 changes in each frozen item, 0 cells added,
+removed, moved or resized, 16 nets rerouted against 16, and every register
+and output proved equal to the patched RTL's netlist. ``make signoff-1.3``,
+``make signoff-1.2`` and ``make signoff-1.1`` keep the earlier sign-offs
+runnable. The record of the change, with what failed on the way and the
+figures before and after, is eco2-1.
+
+Figures, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From signoff-spares-1 (release 1.3) and signoff-eco2-1 (release 1.4), with
+the new paths from ``make eco2-paths`` (own timer session, no derates):
+
+===================================  =================  =================
+Figure                               Release 1.3        Release 1.4
+===================================  =================  =================
+Setup, func SS                       +59.345 ps         +59.601 ps
+Hold, func SS                        +13.666 ps         +13.666 ps
+Hold, func TT                        +13.284 ps         +13.285 ps
+Hold, func FF                        +8.056 ps          +8.056 ps
+Hold, shift FF                       +8.035 ps          +8.036 ps
+Setup into s_axi_rdata[1], SS        +216.4 ps          +169.0 ps
+Setup into the link-lost flop, SS    none               +722.4 ps
+Hold into the link-lost flop, SS     none               +132.0 ps
+Hold into the link-lost flop, TT     none               +83.8 ps
+Hold into the link-lost flop, FF     none               +54.4 ps
+clk_ctl skew (own check), SS         18.2 ps            19.0 ps
+Leaf arrivals, SS                    350.7 to 352.5 ps  351.5 to 355.1 ps
+Hold-cell share                      1.86%              1.86%
+Leakage                              2.93688 mW         2.93688 mW
+IR drop, VDD / VSS                   1.0441 / 1.0949%   1.0441 / 1.0949%
+DRC outside stock rules              0                  0
+Stock-rule DRC markers (not judged)  102,760            102,766
+===================================  =================  =================
+
+The read-data path lost 47 ps at SS to the OR2 of c46 and its wires. The
+leaf's old sinks arrive 0.9 to 3.2 ps later at SS, because the leaf was
+routed again with a branch to the flop, and the clk_ctl skew grew with
+them. The hold cells, leakage and IR drop did not move, since no cell
+changed. The setup move of +0.26 ps is on a path that the change does not
+touch and is not traced. The stock-rule markers moved with the new wires
+in the drawn windows.

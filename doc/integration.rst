@@ -9,13 +9,16 @@ the die is sized to the package, and the flow sets it rather than deriving it.
 
 What the block does at its pins is in the Mistigris-NBR interface. How it is
 built, including the pins by edge and the port budgets, is in the
-Mistigris-NBR plan. These notes describe release 1.3, which is release 1.2's
+Mistigris-NBR plan. These notes describe release 1.4, which is release 1.3's
+layout with ECO 2, a link-lost bit in LINK_STATUS made from spare cells in
+metal and vias alone (Mistigris-NBR ECO 2). Release 1.3 is release 1.2's
 layout with spare cells for later metal-only changes (Mistigris-NBR spare
-cells); release 1.2 is release 1.1's layout with ECO 1 (Mistigris-NBR
+cells), and release 1.2 is release 1.1's layout with ECO 1 (Mistigris-NBR
 ECO 1). The figures below are from the clean-checkout sign-off runs
-signoff-6 (release 1.1), signoff-eco1-1 (release 1.2) and signoff-spares-1
-(release 1.3) and their own checks (records closure-2, eco1-1 and
-spares-1), which agree but where a row names one of them.
+signoff-6 (release 1.1), signoff-eco1-1 (release 1.2), signoff-spares-1
+(release 1.3) and signoff-eco2-1 (release 1.4) and their own checks
+(records closure-2, eco1-1, spares-1 and eco2-1), which agree but where a
+row names one of them.
 
 Pins and sides
 --------------
@@ -361,7 +364,9 @@ least. Every cell binds at FF. The tables below are the output of
 release 1.3, the spare layout of the clean-checkout run signoff-spares-1
 (``build/spares/final.odb``), copied unchanged. ECO 1 is the fifth round,
 ``eco1``, and the spare cells the sixth, ``spares``; neither added a hold
-cell. The shares count the spares in the standard-cell area (18,281.2 um2);
+cell. Release 1.4's tables (signoff-eco2-1, ``build/eco2/final.odb``) are
+these with a seventh round, ``eco2``, of 0 cells, the same shares and the
+same slack (record eco2-1). The shares count the spares in the standard-cell area (18,281.2 um2);
 without them it is release 1.2's 18,054.1 um2, and the 4,968 cells take
 1.89% of it. Release 1.2's tables (signoff-eco1-1, ``build/eco1/final.odb``)
 are the same but for the last round's row, the shares and 0.2 ps of hold
@@ -456,10 +461,118 @@ LEF holds release 1.2's lines, with the supply pins listed first, so a chip
 that compares text reloads it too. The func and shift SDC, the black box,
 the pin order, the shift arrivals and the scan chains are release 1.2's.
 
+LINK_STATUS link-lost bit (release 1.4)
+---------------------------------------
+
+From release 1.4, bit 1 of LINK_STATUS (0x0004) is set in every clk_ctl
+cycle in which the synchronized link_up is low and cleared by a read of
+LINK_STATUS, which returns the bit from before its own clear; a set at the
+same edge wins, and rst_ctl_n clears it (Mistigris-NBR interface, Global
+registers). Software reads it to learn that the link dropped since its last
+read, even if it came up again. Releases 1.3 and earlier read 0 in this
+bit, and the ID register is the same in every release, so software that
+must serve both takes the release from the chip's own identification.
+
+The change was made in V1 and M2 to M7 only, from seven spares of clusters
+c20 and c46. The mask list (``make mask-list``, an XOR of release 1.3's GDS
+and 1.4's layer by layer) gives the layers whose shapes differ, and so the
+masks that the chip's tapeout renews:
+
+=====  =======  ==================  ==========
+Layer  GDS      XOR area (um2)      XOR shapes
+=====  =======  ==================  ==========
+V1     21/0     0.0415              128
+M2     20/0     0.7883              189
+V2     25/0     0.0839              259
+M3     30/0     1.2576              180
+V3     35/0     0.0609              141
+M4     40/0     1.5368              132
+V4     45/0     0.0841              146
+M5     50/0     5.4270              89
+V5     55/0     0.0492              64
+M6     60/0     3.3516              48
+V6     65/0     0.0420              41
+M7     70/0     3.5311              18
+=====  =======  ==================  ==========
+
+Every other layer, M1 and the layers below it included, is the same as
+release 1.3's. The list is a hand-off report from the two GDS files; the
+sign-off's frozen check holds the cells, their places, the fill and V7 to
+M9 to release 1.3 on its own.
+
+What the chip reloads for release 1.4:
+
+* The netlist, the DEF, the SPEF and the GDS of the changed layers, from
+  ``build/eco2/views`` (``make eco2-views``).
+* The Liberty views in ``views/eco2``. They moved: ``scripts/lib_compare.py``
+  gives at most +2.8 ps on a clock-to-output arc (s_axi_rdata[13] at SS),
+  -2.6 ps on a setup constraint (s_axi_wdata[6] at FF) and -0.13 fF on a
+  pin capacitance (s_axi_arvalid), and clk_ctl's minimum period rises from
+  1,098.0 to 1,130.3 ps at SS (period 1,428 ps), because bit 1 of the read
+  data now passes the OR2 of c46.
+* The func SDC and func arrival table in ``views/eco2``: the clk_ctl
+  reference register that the port budgets count from moved from
+  ``u_regs.u_counter_sync.meta[13]`` to ``meta[10]``, and clk_ctl's mean
+  arrival by 0.1 ps at SS and TT.
+* The spare view ``views/eco2/spare_cells.csv``, without the seven spares
+  that ECO 2 used.
+
+What stays: the LEF (release 1.3's, byte for byte), the pin order, the
+black box, the shift SDC and shift arrivals, and the 16 scan chains with
+their lengths, order and scan view. The scan patterns must be simulated
+again, or regenerated, with the link_lost flop (``spare_c20_dff_1``) as a
+non-scan cell: a capture that reads LINK_STATUS now takes its value into
+``s_axi_rdata[1]`` (Mistigris-NBR ECO 2, Scan).
+
+Spares left, by kind, after ECO 2 (``make spare-report`` with the used
+spares; every register still has a spare of each kind within 30 um):
+
+=====  ==========================  =====  ====  ============
+Kind   Cell                        Left   Used  Farthest um
+=====  ==========================  =====  ====  ============
+inv    INVx1_ASAP7_75t_R           197    1     26.1
+nand2  NAND2x1_ASAP7_75t_R         198    0     27.2
+nor2   NOR2x1_ASAP7_75t_R          197    1     26.5
+and2   AND2x2_ASAP7_75t_R          295    2     25.5
+or2    OR2x2_ASAP7_75t_R           98     1     28.8
+xor2   XOR2x1_ASAP7_75t_R          99     0     26.8
+ao22   AO22x1_ASAP7_75t_R          99     0     27.0
+ao21   AO21x1_ASAP7_75t_R          198    0     26.5
+oa21   OA21x2_ASAP7_75t_R          98     1     28.4
+buf    BUFx2_ASAP7_75t_R           99     0     26.7
+dff    SDFHx1_ASAP7_75t_R          197    1     27.1
+dffr   DFFASRHQNx1_ASAP7_75t_R     9      0     17.5
+=====  ==========================  =====  ====  ============
+
+Cluster c20 has used its only OA21 and c46 its only OR2. The next change
+that needs one of those kinds near them takes it from a neighbouring
+cluster; the distance figures above already count that.
+
 Status
 ------
 
-These notes describe release 1.3 (commit 50d8294, sources of
+These notes describe release 1.4 (sources of 5c40ee0, records in 8d2ada2).
+A clean checkout of 5c40ee0 rebuilt the databases of releases 1.1, 1.2 and
+1.3 byte for byte, passed the whole sign-off of the ECO 2 layout (run
+signoff-eco2-1) with SIGNOFF PASS and nothing pending, and the project's
+own checks, the spare check with the used spares and the mask list (record
+eco2-1; the hold table was rerun on the same build after f7eace0). The
+release run on the same build is release-5.
+
+What release 1.4 changes for the chip:
+
+* LINK_STATUS bit 1 is the link-lost bit (LINK_STATUS link-lost bit,
+  above). Nothing else changes at the pins.
+* Reload the netlist, the DEF, the SPEF and the GDS of V1 and M2 to M7, the
+  Liberty views, the func SDC and the func arrival table from
+  ``views/eco2`` and ``build/eco2/views``, and take the spare view
+  ``views/eco2/spare_cells.csv``.
+* The LEF is release 1.3's. The shift SDC, the pin order, the black box,
+  the shift arrivals and the scan chains are release 1.2's, and so are the
+  clock insertion, the hold-cell count and the IR figures above. Simulate
+  the scan patterns again with ``spare_c20_dff_1`` as a non-scan cell.
+
+Release 1.3 (commit 50d8294, sources of
 1f0e129). A clean checkout of 1f0e129 rebuilt the databases of releases 1.1
 and 1.2 byte for byte, passed the whole sign-off of the spare layout (run
 signoff-spares-1) with SIGNOFF PASS and nothing pending, the release bars on
@@ -496,4 +609,4 @@ Release 1.1 (commit 826b9fc, sources of 9dcdb5a, runs signoff-6 and
 release-2) has the same pins, LEF and black box; a chip that keeps it keeps
 its counter rule. Release 1.0 (commit 7ee19c1, record closure-1) kept only
 2.4 ps of hold at FF and allowed clk_ctl to lead clk_core by 15 ps; a chip
-that took it should move to 1.3.
+that took it should move to 1.4.

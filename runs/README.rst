@@ -67,6 +67,14 @@ the records (``.rst``) say what each decisive run showed.
    spares-hold-trace-1, "worst hold path at SS on releases 1.2 and 1.3", "1f0e129 (build of signoff-spares-1)", , , "+13.583 (SS, own timer)", , , , spares-1.rst
    signoff-eco1-parts-1, "release 1.2's drc, power and ir on the same build, for the before figures", "1f0e129 (build of signoff-spares-1)", , , , , 0 (deck), , spares-1.rst
    release-4, "release 1.3 bars on the build of signoff-spares-1, SIGNOFF PASS", "50d8294 (sources of 1f0e129)", +59.3, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", release-4.txt
+   eco2-trial-1, "ECO 2 layout edit on a working build, first walk (read term in c20): frozen failed on the layers list, read-data path -108 ps", "working tree before 5ca1036", , , , , 0, "18,281", eco2-1.rst
+   eco2-try-2, "ECO 2 layout after review EC2 and EC3, logic, layout, decks and timing on a working build (stopped in routing; frozen failed on M1)", "working tree before d0d7a5b", +59.6, 0, , , 0 (deck), "18,281", eco2-1.rst
+   eco2-tests-1, "ECO 2 bench, release 1.3 RTL caught, six mutants caught, netlists in zero delay", "working tree before 25ed7b9", , , , , , , eco2-tests-1.txt
+   signoff-eco2-1, "clean checkout, releases 1.1, 1.2 and 1.3 rebuilt exactly, release 1.4 SIGNOFF PASS", 5c40ee0, +59.6, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", signoff-eco2-1.txt
+   own-checks-eco2-1, "own checks, spare check and mask list on the ECO 2 layout, all pass (hold table rerun after f7eace0)", 5c40ee0, , , , , , , own-checks-eco2-1.txt
+   eco2-paths-1, "new paths and clock leaf on releases 1.3 and 1.4, own timer", "d0d7a5b (working build, final DEF equal to signoff-eco2-1's)", , , "+54.4 (FF, link-lost flop)", , , , eco2-1.rst
+   eco2-drc-1, "DRC seeds 1, 3 and 5 on release 1.4, 18 of 20 touched windows drawn", "d0d7a5b (working build)", , , , , 0 (deck), , eco2-drc-1.txt
+   ci-eco2-1, "CI rehearsal on a clean clone with an empty HOME: 16 passed, 1 failed (eco2-equivalence)", 5c40ee0, , , , , , , eco2-1.rst
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

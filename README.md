@@ -17,55 +17,59 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off and released. The current release is 1.3: release
-1.2's routed layout with 1,989 spare cells in 99 clusters, tied off and
-ready for a later change in metal and vias alone, and nothing else changed
-in function, cells or clock trees (`doc/spares.rst`). Release 1.2 is release
+The block is signed off and released. The current release is 1.4: release
+1.3's routed layout with ECO 2, which makes bit 1 of LINK_STATUS a sticky
+link-lost bit from seven spare cells, in V1 and M2 to M7 alone, with no
+cell added, removed or moved (`doc/eco2.rst`). Release 1.3 is release 1.2's
+routed layout with 1,989 spare cells in 99 clusters, tied off and ready for
+a later change in metal and vias alone, and nothing else changed in
+function, cells or clock trees (`doc/spares.rst`). Release 1.2 is release
 1.1's layout with ECO 1, a functional change that makes a counter read
 across a link reset return only the count before the clear, 0 or the count
 since (`doc/eco.rst`). `make signoff` from a clean checkout signs off
-release 1.3 and checks that releases 1.1 and 1.2 rebuild byte for byte; the
-runs are listed under Releases below. The RTL of `rtl/` is frozen at release
-1.1; ECO 1 lives in `eco/` as patches and a layout edit, and the spare cells
-in `spares/` as tables and a layout edit.
+release 1.4 and checks that releases 1.1, 1.2 and 1.3 rebuild byte for
+byte; the runs are listed under Releases below. The RTL of `rtl/` is frozen
+at release 1.1; ECO 1 and ECO 2 live in `eco/` as patches and layout edits,
+and the spare cells in `spares/` as tables and a layout edit.
 
 ## Targets and results
 
-Figures are those of release 1.3, from the clean-checkout run of the spare
-configuration, signoff-spares-1, and its own checks (own-checks-spares-1,
-record spares-1 in `runs/`), and from the sizing run sizing-1. Release 1.2's
-figures (signoff-eco1-1, record eco1-1) differ only where a row says so.
+Figures are those of release 1.4, from the clean-checkout run of the ECO 2
+configuration, signoff-eco2-1, and its own checks (own-checks-eco2-1,
+record eco2-1 in `runs/`), and from the sizing run sizing-1. Release 1.3's
+figures (signoff-spares-1, record spares-1) differ only where a row says so.
 Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
 func and shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.3 ps at SS (func; 1.2 the same) | signoff-spares-1, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.7 / +13.3 / +8.0 ps (FF in shift; 1.2: +13.5 / +13.2 / +8.1) | signoff-spares-1, slack |
-| Host link budgets | 400 ps in and out | met | signoff-spares-1, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-spares-1, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-spares-1, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.86% with the spares in the cell area, 1.89% without (4,968 cells, 341 um2; none added since 1.1) | own-checks-spares-1, hold account |
-| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-spares-1, clock trees |
-| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS) | own-checks-spares-1, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-spares-1, clock trees |
-| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-spares-1, clock trees |
-| SLVT share | at most 28% of cells | 3.41% (1.2: 3.48%; the spares are RVT) | own-checks-spares-1, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS, as 1.2 (estimate: typical SRAM view, 4 mW an SRAM) | signoff-spares-1, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-spares-1, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-spares-1, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-spares-1, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); release 1.2's RTL 86,518 | sizing-1, signoff-spares-1 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-spares-1, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.6 ps at SS (func; 1.3: +59.3) | signoff-eco2-1, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.7 / +13.3 / +8.0 ps (FF in shift; as 1.3 within 0.001 ps) | signoff-eco2-1, slack |
+| Host link budgets | 400 ps in and out | met | signoff-eco2-1, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-eco2-1, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-eco2-1, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.86% with the spares in the cell area, 1.89% without (4,968 cells, 341 um2; none added since 1.1) | own-checks-eco2-1, hold account |
+| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-eco2-1, clock trees |
+| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS); clk_ctl 19.0 ps (1.3: 18.2) | own-checks-eco2-1, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-eco2-1, clock trees |
+| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-eco2-1, clock trees |
+| SLVT share | at most 28% of cells | 3.41% (the spares are RVT) | own-checks-eco2-1, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS, as 1.3 (estimate: typical SRAM view, 4 mW an SRAM) | signoff-eco2-1, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-eco2-1, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-eco2-1, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-eco2-1, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); release 1.4's RTL 86,398 | sizing-1, signoff-eco2-1 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-eco2-1, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| Utilization of the final layout | none | 64.06% (63.76% without the spares) | signoff-spares-1, placement |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-spares-1 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% (release 1.2's RTL) | signoff-spares-1, coverage |
-| Mutants | 85% and 70% | 93.3% (28 of 30) and 100% (20 of 20) | signoff-spares-1, mutants |
-| Spares held to release 1.2 | ports, netlist, logic, clock tree, placement, pins, pin order and outline unchanged but for the spares | 0 changes in each | signoff-spares-1, frozen |
-| Spare bounds, set before the run | 1,989 cells added, 0 removed, at most 500 nets rerouted | 1,989 added, 0 removed, 442 rerouted (198 tie nets, 244 moved) | signoff-spares-1, goals |
-| Spare distance bound | every register within 30 um of a spare of each kind | at most 27.9 um (OR2); reset flop 17.5 um from the reset synchronizers | own-checks-spares-1, spare report |
-| Leakage and power at the workload | none | 2.9369 mW leakage (1.2: 2.9367), 209.90 mW in all | signoff-spares-1, power |
+| Utilization of the final layout | none | 64.06% (63.76% without the spares) | signoff-eco2-1, placement |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-eco2-1 |
+| Coverage | 90% of lines and branches | 99.70% and 99.04% (release 1.4's RTL) | signoff-eco2-1, coverage |
+| Mutants | 85% and 70% | 90.0% (27 of 30; 1.3: 28 of 30) and 100% (20 of 20) | signoff-eco2-1, mutants |
+| Release 1.3 held by ECO 2 | base layers, placement, ports, pins, pin order, outline and clock tree unchanged but for the flop's clock pin; V7 to M9 unchanged | 0 changes in each | signoff-eco2-1, frozen |
+| ECO 2 bounds, set before the run | 0 cells added, removed, moved or resized, at most 16 nets rerouted | 0, 0, 0, 0 and 16 | signoff-eco2-1, goals |
+| ECO 2 masks | V1 and M2 to M7 only | V1 and M2 to M7 (12 layers) | signoff-eco2-1 build, mask list |
+| Spare distance bound | every register within 30 um of a spare of each kind | at most 28.8 um (OR2) with ECO 2's seven spares used; reset flop 17.5 um | own-checks-eco2-1, spare report |
+| Leakage and power at the workload | none | 2.9369 mW leakage, 209.91 mW in all (1.3: 209.904) | signoff-eco2-1, power |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -94,17 +98,21 @@ their plan, review rows SC1 to SC6, own check, sign-off and release bars
 
 Open:
 
-- Two mutants survive (15 and 31 of the whole draw). Neither can be seen at
-  the pins under the specification's clocks; the argument is in run
-  mutants-4.
+- Mutants survive in the whole draw: 15 and 31 (argued in run mutants-4),
+  and on release 1.4's sources also 25, which neither release 1.3's bench
+  nor 1.4's kills and which no pin sequence can show; release 1.3's
+  sign-off had proved it equivalent and redrawn it, and on 1.4 that proof
+  ran out of its time (record eco2-1). The draw is at 27 of 30 against a
+  bar of 26.
 - The DRC deck runs on 168 of the die's 840 windows, as the sign-off command
   draws them. With 13 further draws (`make drc-draws`, run drc-draws-1) it
   has run on 539 windows of release 1.1's layout, all clean. 301 were never
   drawn: 184 lie mostly under SRAMs, and 111 hold standard-cell rows (mostly
   the sparse strip south of the port engines' SRAMs and the die's west and
-  east edges). On release 1.3's layout only the sign-off's own draw of 168
-  windows has run, so most spare clusters' windows have not been checked by
-  the deck.
+  east edges). On release 1.4's layout the sign-off's own draw and two
+  further draws ran (seeds 1, 3 and 5 below); of the 20 windows that ECO 2's
+  wiring passes through, 18 have had the deck, and two, mostly under the
+  link SRAMs (column 2, rows 10 and 12), have not.
 - The SRAMs have typical timing views only; their paths and power are
   estimates.
 - The equivalence proof runs with scan held off and without glitch or
@@ -157,30 +165,54 @@ Open:
 - Release 1.3: the Liberty views moved (at most 2.9 ps on a table, 0.4 ps on
   any interface's worst slack, run views-load-4), so the chip reloads them;
   the LEF holds release 1.2's lines in another order.
-- Release 1.3: a spare SDFHx1 rests with SE high, its state of least
-  leakage, so a change that uses one must move SE too; a spare flop that a
-  change uses is not scanned unless it is spliced into a chain
-  (`doc/spares.rst`, Scan). The metal-only rules (base layers up to M1)
-  are written down but not yet held by a check; the next change's sign-off
-  is to hold them.
-- Release 1.3: `make spares-drc-draws` (further DRC draws on the spare
-  layout, with the spare clusters that they cover) is written but has not
-  run; so far only the sign-off's own draw of 168 windows has run on 1.3.
 - Release 1.3: the hold moves at TT (+0.1 ps) and at FF in the shift mode
   (-0.02 ps) are not traced; the move at SS (+0.18 ps) is (record spares-1).
-- CI (`.ci/run`) has not been rehearsed on a clean clone since the spare
-  steps were added to it.
+- Release 1.4: the link-lost flop (`spare_c20_dff_1`) is not scanned, and
+  the flop with the AND2, NOR2 and OA21 before it and the INV and AND2
+  after it are untested by a full-scan pattern set. The chains and scan
+  view are release 1.3's, but the chip's patterns must be simulated again
+  with the flop as a non-scan cell (review row EC1).
+- Release 1.4: the clock leaf that gained the flop was routed again whole
+  (a new sink needs wire on its leaf). Its 33 old sinks arrive 0.9 to 3.2 ps
+  later at SS, and the leaf's spread went from 1.8 to 3.6 ps (record eco2-1).
+- Release 1.4: the sign-off's frozen check holds V7 to M9 by its layer
+  list, but not M1, because it counts each new V1 as an M1 change. M1 is
+  held by the check's base layers and by the mask list, whose XOR finds no
+  M1 shape changed.
+- Release 1.4: CI's equivalence step on ECO 2's layout netlist ends with no
+  verdict (the checker finds no pairing of registers after 952 s), so CI
+  fails there (CI rehearsal of 5c40ee0: 16 passed, 1 failed). The
+  sign-off's equivalence check proves the same netlist, and the same step
+  on release 1.3's layout passes; the link-lost register, held in a spare
+  flop of another name, is the likely cause (record eco2-1).
+- Release 1.4: the new bench cases have run on netlists in zero delay only.
+  The simulator reads SDF, but the bench drives and samples on the clock
+  edge, which a netlist with clock insertion takes a cycle early. The
+  priority mutant is caught only when a set and a clear meet by chance in
+  the back-to-back reads (2 to 5 times a run over seeds 1 to 12).
 
 ## Releases
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
+| 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, started on the same build, result not yet recorded | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
 | 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
 | 1.2 | 09900a0 (sources of a57162a) | signoff-7 (1.1 rebuilt) and signoff-eco1-1 (ECO 1), SIGNOFF PASS | release-3 (ECO 1), SIGNOFF PASS | +8.1 ps | ECO 1: counter reads across a link reset |
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
 | 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
 
-The chip should take release 1.3. Against 1.2 it adds 1,989 spare cells in
+The chip should take release 1.4. Against 1.3 it adds the link-lost bit
+in LINK_STATUS (bit 1; releases 1.3 and earlier read 0 there), made from
+seven spare cells in V1 and M2 to M7 alone: the masks of those 12 layers
+change and no other (`make mask-list`). The chip reloads the netlist, DEF,
+SPEF and GDS, the Liberty views (clk_ctl's minimum period at SS rises from
+1,098.0 to 1,130.3 ps; arcs move by at most 2.8 ps), the func SDC and func
+arrival table, whose clk_ctl reference register moved, and the spare view,
+from `views/eco2` and `build/eco2/views`. The LEF is release 1.3's byte for
+byte; the shift SDC, pin order, black box, shift arrivals and scan chains
+are release 1.2's. The link-lost flop is not scanned, so the chip's scan
+patterns must be simulated again with it as a non-scan cell. Release 1.3
+against 1.2 adds 1,989 spare cells in
 99 clusters, tied off and driving nothing, for a later change in metal and
 vias alone; the function, the registers, the cells of release 1.2 and their
 places and the clock trees are unchanged, 8,293 fillers under the spares
@@ -201,16 +233,17 @@ The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
-| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
-| GDS, final netlist, SPEF (one for all corners) | `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make spares-views`, `make eco1-views`, `make views` |
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 1.4: `views/eco2/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make eco2-views-copy`; `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/eco2/views/` (1.4), `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make eco2-views`, `make spares-views`, `make eco1-views`, `make views` |
 
 To rebuild them, check out the release commit, point `build` at an empty
-folder and run `make signoff`. From a clean checkout of 1f0e129 it took
-1 h 43 min (6,174 s) here (run signoff-spares-1: 15 cores, 47 GB, eight
-threads; for its first 20 minutes a second build of the spare layout ran
-beside it on four threads). Of that, the flows of release 1.1, ECO 1 and
-the spare edit with the rebuild checks and views took 34 minutes, the one
-whole sign-off 58 minutes (3,499 s) and the own checks 11 minutes. The time follows the cores' speed and load: the clean run
+folder and run `make signoff`. From a clean checkout of 5c40ee0 it took
+2 h 51 min (10,261 s) here (run signoff-eco2-1: 15 cores, 47 GB, eight
+threads), with the CI rehearsal and three DRC draws running beside it for
+most of that time; the one whole sign-off took 84 minutes (5,057 s) of it.
+The clean run of 1f0e129 (release 1.3, signoff-spares-1), with less
+running beside it, took 1 h 43 min, of which the flows took 34 minutes, the
+whole sign-off 58 and the own checks 11. The time follows the cores' speed and load: the clean run
 of a57162a, which signed off releases 1.1 and 1.2 in two whole sign-offs,
 took 1 h 39 min, and one of af22e47 took 1 h 46 min on another 15-core
 machine. `make signoff-1.1` and `make signoff-1.2` each add one whole
@@ -242,7 +275,13 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' stand-alone SDC, black box, GDS, pin order and clock arrivals |
 | `make views-copy`, `make views-doc` | the text views into the committed `views/`, and their tables into the integration notes |
 | `make views-load` | the views loaded in a test die and timed against the block's own timing |
-| `make signoff` | from a clean build, the whole flow, ECO 1 and the spare cells, the checks that releases 1.1 and 1.2 rebuilt byte for byte, release 1.3's views and their comparison with 1.2's, `signoff run signoff/nbr_spares.toml`, the own checks on the spare layout and the spare check |
+| `make signoff` | from a clean build, the whole flow, ECO 1, the spare cells and ECO 2, the checks that releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's views and their comparison with 1.3's, `signoff run signoff/nbr_eco2.toml`, the own checks on the ECO 2 layout, the spare check with the used spares and the mask list |
+| `make eco2` | ECO 2: the patched copy of the sources and its synthesis, the metal-only edit on release 1.3's database, fill, GDS and picture, in `build/eco2` |
+| `make eco2-views`, `make eco2-views-same`, `make eco2-views-copy`, `make eco2-spare-view` | release 1.4's views, their comparison with 1.3's, their text copies in `views/eco2`, and the spare view without the used spares |
+| `make eco2-own-checks`, `make eco2-equiv`, `make eco2-paths` | the own checks and the spare check on the ECO 2 layout, its equivalence to the patched RTL, and the new paths and the clock leaf on releases 1.3 and 1.4 |
+| `make eco2-bench`, `make eco2-bench-release`, `make eco2-mutants`, `make eco2-bench-netlist` | the patched bench, the new run on release 1.3's RTL (must fail) and on the patch, the six mutants of the new logic, and the new run on a netlist in zero delay |
+| `make mask-list`, `make mask-list-good`, `make mask-list-bad` | the layers whose shapes differ between release 1.3's GDS and 1.4's, and the list's passing and failing cases |
+| `make signoff-1.3`, `make spares-rebuild` | release 1.3's sign-off, and its final DEF against the one that release 1.3's views were built from |
 | `make spares` | the spare cells: sites, placement on release 1.2's database, tie routing, read-back, fill, GDS and picture, in `build/spares` |
 | `make spares-views`, `make spares-views-same`, `make spare-view`, `make spare-view-copy` | release 1.3's views, their comparison with release 1.2's, and the spare-cell view |
 | `make spares-own-checks`, `make spare-report`, `make spare-report-bad` | the own checks on the spare layout, the spare check and its 15 failing cases |
@@ -276,6 +315,8 @@ CI is `bash .ci/run`. The tools are named, and their own options kept, in
 - `doc/spares.rst`: the spare cells on release 1.2's layout that make up
   release 1.3, with the changes they serve and how a metal-only change uses
   them.
+- `doc/eco2.rst`: ECO 2, the link-lost bit made from spare cells in metal
+  alone on release 1.3's layout, which makes up release 1.4.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
 
