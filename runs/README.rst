@@ -75,6 +75,7 @@ the records (``.rst``) say what each decisive run showed.
    eco2-paths-1, "new paths and clock leaf on releases 1.3 and 1.4, own timer", "d0d7a5b (working build, final DEF equal to signoff-eco2-1's)", , , "+54.4 (FF, link-lost flop)", , , , eco2-1.rst
    eco2-drc-1, "DRC seeds 1, 3 and 5 on release 1.4, 18 of 20 touched windows drawn", "d0d7a5b (working build)", , , , , 0 (deck), , eco2-drc-1.txt
    ci-eco2-1, "CI rehearsal on a clean clone with an empty HOME: 16 passed, 1 failed (eco2-equivalence)", 5c40ee0, , , , , , , eco2-1.rst
+   release-5, "release 1.4 bars on the build of signoff-eco2-1, SIGNOFF PASS, 31 checks, record 19 of 19", "8d2ada2 (sources of 5c40ee0)", +59.6, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", release-5.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

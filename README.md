@@ -195,7 +195,7 @@ Open:
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
-| 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, started on the same build, result not yet recorded | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
+| 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, SIGNOFF PASS | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
 | 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
 | 1.2 | 09900a0 (sources of a57162a) | signoff-7 (1.1 rebuilt) and signoff-eco1-1 (ECO 1), SIGNOFF PASS | release-3 (ECO 1), SIGNOFF PASS | +8.1 ps | ECO 1: counter reads across a link reset |
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
