@@ -3,6 +3,10 @@ EQUIV_STAGE  ?= place
 EQUIV_DIR     = $(BUILD)/equiv
 EQUIV_BUDGET := 1800
 EQUIV_REMOVE := scan_out
+# A file of 'INSTANCE REGISTER' lines: cells of the layout that hold a register
+# under another name (spare flops of a metal-only change), renamed in the
+# checker's copy of the netlist. Empty for a layout from synthesis.
+EQUIV_NAMES  ?=
 EQUIV_CLOCKS  = $(shell python3 -c 'import json; print(", ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 EQUIV_LIBS    = $(shell echo 'source flow/nbr/config.tcl; puts $$slow_libs' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
@@ -10,7 +14,7 @@ equiv_comma := ,
 equiv_space := $(subst x,,x x)
 EQUIV_LIBERTY = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(EQUIV_LIBS)))
 
-.PHONY: equiv equiv-bad equiv-synth equiv-inputs
+.PHONY: equiv equiv-bad equiv-synth equiv-inputs equiv-names-bad
 
 # INPUTS
 equiv-inputs: $(BUILD)/$(EQUIV_STAGE).odb
@@ -27,6 +31,9 @@ equiv-inputs: $(BUILD)/$(EQUIV_STAGE).odb
 	EQUIV_DB=$(BUILD)/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(EQUIV_DIR)/$(EQUIV_STAGE)_full.v $(RUN_ROUTER) tools/equiv/netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1 || (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
 	python3 tools/equiv/remove_ports.py $(EQUIV_DIR)/$(EQUIV_STAGE)_full.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_REMOVE)
+	$(if $(EQUIV_NAMES),python3 tools/equiv/rename.py $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_NAMES) \
+	  --registers $(EQUIV_DIR)/in/synth.v -o $(EQUIV_DIR)/$(EQUIV_STAGE)_named.v \
+	  && mv $(EQUIV_DIR)/$(EQUIV_STAGE)_named.v $(EQUIV_DIR)/in/$(EQUIV_STAGE).v)
 	python3 tools/equiv/remove_ports.py $(BUILD)/synth.v $(EQUIV_DIR)/in/synth_flow.v $(EQUIV_REMOVE)
 
 # PROOFS
@@ -51,3 +58,13 @@ equiv-bad: equiv-inputs
 	@! cmp -s $(EQUIV_DIR)/in/$(EQUIV_STAGE).v $(EQUIV_DIR)/bad/$(EQUIV_STAGE).v \
 	  || (echo "the bad case no longer changes the netlist"; exit 1)
 	@$(call equiv_job,bad,bad/$(EQUIV_STAGE).v,--expect different)
+
+# A names file with an absent instance, a taken name and a name that synthesis
+# does not give must fail the renaming, each line on its own. It reads the
+# layout netlist as written, before any renaming.
+equiv-names-bad: equiv-inputs | $(BUILD)/logs
+	python3 tools/equiv/rename.py $(EQUIV_DIR)/$(EQUIV_STAGE)_full.v tests/cases/equiv_names_bad.txt \
+	  --registers $(EQUIV_DIR)/in/synth.v -o $(EQUIV_DIR)/bad/named.v > $(BUILD)/logs/equiv-names-bad.log 2>&1; \
+	  status=$$?; cat $(BUILD)/logs/equiv-names-bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the bad names passed the renaming"; exit 1; fi; \
+	  test $$(grep -c '^FAIL' $(BUILD)/logs/equiv-names-bad.log) -eq 3 || { echo "not every bad line failed"; exit 1; }
