@@ -187,8 +187,13 @@ eco2-own-checks: eco2 $(ECO2)/reset.patch
 	  SPARE_BUILD=$(ECO2) SPARE_USED=eco/eco2-spares.txt
 
 # EQUIVALENCE OF THE ECO NETLIST TO THE PATCHED RTL
+# The link-lost register lives in a spare flop, which keeps its spare's name;
+# the checker's copy of the netlist gives it the register's name (see
+# eco/eco2-equiv-names.txt). Without it the search found no pairing of the
+# registers and gave no verdict.
 eco2-equiv: eco2
-	$(MAKE) equiv equiv-bad BUILD=$(ECO2) EQUIV_STAGE=final RTL_FILES="$(ECO2_RTL)"
+	$(MAKE) equiv equiv-bad equiv-names-bad BUILD=$(ECO2) EQUIV_STAGE=final RTL_FILES="$(ECO2_RTL)" \
+	  EQUIV_NAMES=eco/eco2-equiv-names.txt
 
 # The sign-off's function checks on the patched sources, for CI.
 eco2-ci-function: $(ECO2)/design.json
