@@ -10,7 +10,7 @@ ECO2_PATCHES := eco/eco2-rtl.patch eco/eco2-bench.patch
 ECO2_RTL      = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 ECO2_VIEWS   := $(ECO2)/views
 
-.PHONY: eco2 eco2-sources eco2-synth eco2-bench eco2-views eco2-views-same eco2-views-copy eco2-spare-view eco2-paths eco2-own-checks eco2-equiv eco2-ci-function
+.PHONY: eco2 eco2-sources eco2-synth eco2-bench eco2-views eco2-views-same eco2-views-copy eco2-spare-view eco2-paths eco2-own-checks eco2-equiv eco2-ci-function eco2-drc-draws eco2-drc-windows
 
 $(ECO2) $(ECO2)/logs $(ECO2)/reports:
 	mkdir -p $@
@@ -198,3 +198,25 @@ eco2-equiv: eco2
 # The sign-off's function checks on the patched sources, for CI.
 eco2-ci-function: $(ECO2)/design.json
 	signoff run signoff/nbr_eco2.toml --only lock,design,bench --out build/signoff-eco2-function
+
+# DRC DRAWS ON THE ECO LAYOUT
+# Further draws of the sign-off's DRC on release 1.4's layout, and the
+# windows, spare clusters and touched windows that they and the sign-off's
+# own draw (build/signoff-eco2 of make signoff) cover. Seeds 12 and 13 were
+# chosen because their draws hold the two touched windows that seeds 1, 3
+# and 5 missed (record eco2-drc-2).
+ECO2_DRC_SEEDS ?= 1 3 5 12 13
+
+eco2-drc-draws: eco2 eco2-spare-view
+	@status=0; for seed in $(ECO2_DRC_SEEDS); do \
+	  signoff run signoff/nbr_eco2.toml --only drc --seed $$seed -j $(THREADS) --out build/eco2-drc-$$seed \
+	    > build/eco2-drc-$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' build/eco2-drc-$$seed.log)"; \
+	done; \
+	$(MAKE) eco2-drc-windows || status=1; \
+	exit $$status
+
+eco2-drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(ECO2)/final.def --spares views/eco2/spare_cells.csv \
+	  --nets $(ECO2)/reports/touched.txt $(DIE_W) $(DIE_H) \
+	  $(wildcard build/signoff-eco2/) $(foreach seed,$(ECO2_DRC_SEEDS),$(wildcard build/eco2-drc-$(seed)/))
