@@ -76,6 +76,9 @@ the records (``.rst``) say what each decisive run showed.
    eco2-drc-1, "DRC seeds 1, 3 and 5 on release 1.4, 18 of 20 touched windows drawn", "d0d7a5b (working build)", , , , , 0 (deck), , eco2-drc-1.txt
    ci-eco2-1, "CI rehearsal on a clean clone with an empty HOME: 16 passed, 1 failed (eco2-equivalence)", 5c40ee0, , , , , , , eco2-1.rst
    release-5, "release 1.4 bars on the build of signoff-eco2-1, SIGNOFF PASS, 31 checks, record 19 of 19", "8d2ada2 (sources of 5c40ee0)", +59.6, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", release-5.txt
+   eco2-equiv-2, "ECO 2 equivalence with the link-lost spare flop named as its register: proved in 24 s; as written, no verdict after 771 s", "0269935 (working build)", , , , , , , ../tools/logs/eco2-equiv-1.txt
+   ci-eco2-2, "CI rehearsal on a clean clone with an empty HOME: 17 passed, 0 failed, 60 min", 0269935, , , , , , , ci-eco2-2.txt
+   eco2-drc-2, "DRC seeds 12 and 13 on release 1.4, clean; 438 of 840 windows and 20 of 20 touched windows drawn", "0269935 (working build, views equal to release 1.4's)", , , , , 0 (deck), , eco2-drc-2.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

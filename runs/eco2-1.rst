@@ -178,6 +178,9 @@ cover 376 of the 840 windows, 67 of the 99 spare clusters wholly and 10 in
 part, and 18 of the 20 windows that ECO 2's 16 nets pass through. The two
 left (column 2, rows 10 and 12) lie mostly under the link SRAMs, where the
 draws rarely fall; five more seeds covered neither.
+After this record, seeds 12 and 13, chosen because their draws hold those
+two windows, ran clean too (run eco2-drc-2): all 20 touched windows, 438 of
+the 840 windows and 77 of the 99 spare clusters wholly have now had the deck.
 
 CI rehearsal
 ------------
@@ -197,6 +200,16 @@ is the link-lost register, which lives in a spare flop of another name
 holds for it. That was not tried further, and CI fails on this step until
 it is mended.
 
+After this record, that cause was confirmed and mended (commits 1db059a and
+0269935, run eco2-equiv-2): with the netlist as written the checker again
+gave no verdict (771 s), its report naming one undecided point,
+``s_axi_rdata[1]`` one frame on; in a copy of the netlist in which
+``spare_c20_dff_1`` carries the register's name from synthesis
+(``u_regs.link_lost$_DFF_P_``), the same job proved it equivalent in 24 s,
+with the registers still free in the proof, and the failing netlist of
+``make equiv-bad`` still failed. The CI rehearsal of 0269935 on a clean clone
+with an empty HOME then passed all 17 steps in 60 minutes (run ci-eco2-2).
+
 Open
 ----
 
@@ -205,8 +218,10 @@ Open
 * The clock leaf was routed again whole; its old sinks arrive up to 3.2 ps
   later at SS.
 * The new bench cases have run on netlists in zero delay only.
-* Two of the 20 windows that the change touched have not had the DRC deck.
+* Two of the 20 windows that the change touched had not had the DRC deck
+  (drawn after this record, run eco2-drc-2).
 * Mutant 25 survives (argued above).
-* CI's equivalence step on ECO 2's netlist is inconclusive.
+* CI's equivalence step on ECO 2's netlist was inconclusive (mended after
+  this record, see above).
 * The frozen check holds M1 only through its base layers; the mask list
   shows M1 unchanged.

@@ -109,10 +109,12 @@ Open:
   has run on 539 windows of release 1.1's layout, all clean. 301 were never
   drawn: 184 lie mostly under SRAMs, and 111 hold standard-cell rows (mostly
   the sparse strip south of the port engines' SRAMs and the die's west and
-  east edges). On release 1.4's layout the sign-off's own draw and two
-  further draws ran (seeds 1, 3 and 5 below); of the 20 windows that ECO 2's
-  wiring passes through, 18 have had the deck, and two, mostly under the
-  link SRAMs (column 2, rows 10 and 12), have not.
+  east edges). On release 1.4's layout the sign-off's own draw and five
+  further draws (seeds 1, 3, 5, 12 and 13; `make eco2-drc-draws`, runs
+  eco2-drc-1 and eco2-drc-2) ran clean on 438 of the 840 windows, all 20
+  windows that ECO 2's wiring passes through among them; 402 windows of
+  release 1.4's layout, 184 of them mostly under SRAMs, have not had the
+  deck.
 - The SRAMs have typical timing views only; their paths and power are
   estimates.
 - The equivalence proof runs with scan held off and without glitch or
@@ -179,12 +181,6 @@ Open:
   list, but not M1, because it counts each new V1 as an M1 change. M1 is
   held by the check's base layers and by the mask list, whose XOR finds no
   M1 shape changed.
-- Release 1.4: CI's equivalence step on ECO 2's layout netlist ends with no
-  verdict (the checker finds no pairing of registers after 952 s), so CI
-  fails there (CI rehearsal of 5c40ee0: 16 passed, 1 failed). The
-  sign-off's equivalence check proves the same netlist, and the same step
-  on release 1.3's layout passes; the link-lost register, held in a spare
-  flop of another name, is the likely cause (record eco2-1).
 - Release 1.4: the new bench cases have run on netlists in zero delay only.
   The simulator reads SDF, but the bench drives and samples on the clock
   edge, which a netlist with clock insertion takes a cycle early. The
@@ -278,7 +274,8 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make signoff` | from a clean build, the whole flow, ECO 1, the spare cells and ECO 2, the checks that releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's views and their comparison with 1.3's, `signoff run signoff/nbr_eco2.toml`, the own checks on the ECO 2 layout, the spare check with the used spares and the mask list |
 | `make eco2` | ECO 2: the patched copy of the sources and its synthesis, the metal-only edit on release 1.3's database, fill, GDS and picture, in `build/eco2` |
 | `make eco2-views`, `make eco2-views-same`, `make eco2-views-copy`, `make eco2-spare-view` | release 1.4's views, their comparison with 1.3's, their text copies in `views/eco2`, and the spare view without the used spares |
-| `make eco2-own-checks`, `make eco2-equiv`, `make eco2-paths` | the own checks and the spare check on the ECO 2 layout, its equivalence to the patched RTL, and the new paths and the clock leaf on releases 1.3 and 1.4 |
+| `make eco2-own-checks`, `make eco2-equiv`, `make eco2-paths` | the own checks and the spare check on the ECO 2 layout, its equivalence to the patched RTL (the checker's copy of the netlist names the link-lost register's spare flop as synthesis names the register; see `tools/`), and the new paths and the clock leaf on releases 1.3 and 1.4 |
+| `make eco2-drc-draws`, `make eco2-drc-windows` | further draws of the sign-off's DRC on release 1.4's layout (seeds 1, 3, 5, 12 and 13), and the windows, spare clusters and touched windows that they and the sign-off's own draw cover |
 | `make eco2-bench`, `make eco2-bench-release`, `make eco2-mutants`, `make eco2-bench-netlist` | the patched bench, the new run on release 1.3's RTL (must fail) and on the patch, the six mutants of the new logic, and the new run on a netlist in zero delay |
 | `make mask-list`, `make mask-list-good`, `make mask-list-bad` | the layers whose shapes differ between release 1.3's GDS and 1.4's, and the list's passing and failing cases |
 | `make signoff-1.3`, `make spares-rebuild` | release 1.3's sign-off, and its final DEF against the one that release 1.3's views were built from |
@@ -299,7 +296,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 Every stage stores a database in `build/nbr` and is redone only when the
 content of its inputs changes. The flow repeats exactly at its pinned thread
 counts, so a clean build rebuilds the committed views. The test command for
-CI is `bash .ci/run`. The tools are named, and their own options kept, in
+CI is `bash .ci/run`; on a clean clone of 0269935 with an empty HOME it passed all 17 steps in 60 minutes (run ci-eco2-2). The tools are named, and their own options kept, in
 `tools/` only.
 
 ## Documents
