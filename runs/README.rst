@@ -79,6 +79,7 @@ the records (``.rst``) say what each decisive run showed.
    eco2-equiv-2, "ECO 2 equivalence with the link-lost spare flop named as its register: proved in 24 s; as written, no verdict after 771 s", "0269935 (working build)", , , , , , , ../tools/logs/eco2-equiv-1.txt
    ci-eco2-2, "CI rehearsal on a clean clone with an empty HOME: 17 passed, 0 failed, 60 min", 0269935, , , , , , , ci-eco2-2.txt
    eco2-drc-2, "DRC seeds 12 and 13 on release 1.4, clean; 438 of 840 windows and 20 of 20 touched windows drawn", "0269935 (working build, views equal to release 1.4's)", , , , , 0 (deck), , eco2-drc-2.txt
+   ci-eco2-3, "CI rehearsal on a clean clone with an empty HOME: 17 passed, 0 failed, 63 min", 080ef05, , , , , , , ci-eco2-3.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off
