@@ -7,14 +7,19 @@ export THREADS FLOW_HOME
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/reports.tcl flow/nbr/config.tcl tools/router_hooks.tcl
+# A grade of the block names its settings (flow/GRADE/config.tcl) by NBR_GRADE.
+NBR_GRADE    ?=
+GRADE_CONFIG := $(if $(NBR_GRADE),flow/$(NBR_GRADE)/config.tcl)
+export NBR_GRADE
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/reports.tcl flow/nbr/config.tcl $(GRADE_CONFIG) tools/router_hooks.tcl
 FUNC_SDC    := constraints/nbr_func.sdc
 FLOW_SDC    := constraints/nbr_flow.sdc $(FUNC_SDC)
 TIMED       := /usr/bin/time -f 'wall %e s, peak %M KB'
 
 .PHONY: all synth floorplan place early check-floorplan check-floorplan-bad \
         model bench ci-function docs cts route eco finish place-image layout-image flow-ci check-route \
-        check-route-bad signoff signoff-1.1 signoff-1.2 signoff-1.3 clean FORCE
+        check-route-bad signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 clean FORCE
 
 all: place
 
@@ -23,7 +28,7 @@ $(BUILD) $(BUILD)/logs:
 
 # SYNTHESIS
 $(BUILD)/synth.sum: FORCE | $(BUILD)
-	@flow/stamp.sh $@ design.json $(RTL_FILES) tools/synth.tcl flow/nbr/config.tcl $(FLOW_SDC)
+	@flow/stamp.sh $@ design.json $(RTL_FILES) tools/synth.tcl flow/nbr/config.tcl $(GRADE_CONFIG) $(FLOW_SDC)
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum | $(BUILD)/logs
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(BUILD)/reports \
@@ -118,7 +123,7 @@ $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/route.odb flow/eco.tcl $(CORNER_COMMON) $(FLOW_SDC)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	BUILD_DIR=$(BUILD) ECO_FROM=route ECO_STAGE=eco ECO_SDC=constraints/nbr_flow.sdc \
+	BUILD_DIR=$(BUILD) ECO_FROM=route ECO_STAGE=eco ECO_SDC=$(firstword $(FLOW_SDC)) \
 	  $(TIMED) $(RUN_ROUTER) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 	tail -1 $(BUILD)/logs/eco.log
 	cat $(BUILD)/reports/eco-changes.txt $(BUILD)/reports/eco-corners.txt
@@ -167,13 +172,13 @@ layout-image: doc/layout.png
 # its own. The bad case must fail on the rules that it breaks.
 check-route: $(BUILD)/eco_shift.odb | $(BUILD)/logs
 	@status=0; for mode in func shift; do \
-	  BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=$$mode CHECK_SDC=constraints/nbr_$$mode.sdc \
+	  BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=$$mode CHECK_SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo $(SHIFT_SDC); fi) \
 	    $(RUN_ROUTER) scripts/check_route.tcl > $(BUILD)/logs/check-route-$$mode.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|  [^ ]|check_route|unconstrained|(setup|hold)/)" $(BUILD)/logs/check-route-$$mode.log; \
 	done; exit $$status
 
 check-route-bad: $(BUILD)/eco_shift.odb | $(BUILD)/logs
-	BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=func CHECK_SDC=constraints/nbr_func.sdc \
+	BUILD_DIR=$(BUILD) CHECK_STAGE=eco_shift CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
 	  CHECK_CASE=tests/cases/route_bad.tcl $(RUN_ROUTER) scripts/check_route.tcl \
 	  > $(BUILD)/logs/check-route-bad.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|check_route)" $(BUILD)/logs/check-route-bad.log; \
@@ -275,7 +280,7 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 	exit $$status
 
 # SIGN-OFF
-# make signoff signs off the current release, 1.4 (ECO 2), and checks that
+# make signoff-1.4 signs off release 1.4 (ECO 2), the 1.4 GHz grade, and checks that
 # releases 1.1, 1.2 and 1.3 rebuilt byte for byte: the ECO build's views
 # first, since the sign-off holds the committed ones to them, then the whole
 # sign-off, the project's own checks on the layout, the spare check with the
@@ -286,7 +291,9 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 # does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
+signoff: signoff-1.4
+
+signoff-1.4: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
 	@status=0; \
 	  $(MAKE) release-rebuild || status=1; \
 	  $(MAKE) eco1-rebuild || status=1; \

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow extract.tcl]
 
 set corner [string tolower $::env(CHECK_CORNER)]
 set database $::env(CHECK_DB)
-set mode_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/nbr_func.sdc"}]
+set mode_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : [dict get $mode_sdcs func]}]
 if {$corner ni {ss tt ff}} {
   puts "FAIL  unknown corner $corner"
   exit 1

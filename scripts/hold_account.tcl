@@ -6,11 +6,12 @@ if {[info exists ::env(CHECK_LIMITS)] && $::env(CHECK_LIMITS) ne ""} {
 }
 
 set mode $::env(CHECK_MODE)
-set ::env(CHECK_SDC) constraints/nbr_$mode.sdc
-if {![file exists $::env(CHECK_SDC)]} {
+source [file join [file dirname [info script]] .. flow nbr config.tcl]
+if {![dict exists $mode_sdcs $mode] || ![file exists [dict get $mode_sdcs $mode]]} {
   puts "FAIL  no constraints for mode $mode"
   exit 1
 }
+set ::env(CHECK_SDC) [dict get $mode_sdcs $mode]
 source [file join [file dirname [info script]] corner_session.tcl]
 set failures 0
 

@@ -1,9 +1,10 @@
 set mode $::env(CHECK_MODE)
-set ::env(CHECK_SDC) constraints/nbr_$mode.sdc
-if {![file exists $::env(CHECK_SDC)]} {
+source [file join [file dirname [info script]] .. flow nbr config.tcl]
+if {![dict exists $mode_sdcs $mode] || ![file exists [dict get $mode_sdcs $mode]]} {
   puts "FAIL  no constraints for mode $mode"
   exit 1
 }
+set ::env(CHECK_SDC) [dict get $mode_sdcs $mode]
 source [file join [file dirname [info script]] corner_session.tcl]
 
 set block [[[ord::get_db] getChip] getBlock]

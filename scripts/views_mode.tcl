@@ -4,7 +4,7 @@ source scripts/views_ports.tcl
 
 set mode $::env(VIEWS_MODE)
 set view_dir $::env(VIEWS_DIR)
-set source_sdc constraints/nbr_$mode.sdc
+set source_sdc [dict get $mode_sdcs $mode]
 
 # LIBRARIES AND DATABASE
 read_corner_libraries

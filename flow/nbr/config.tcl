@@ -25,6 +25,8 @@ lappend slow_libs $platform_dir/lib/NLDM/fakeram_256x128.lib
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set flow_sdc constraints/nbr_flow.sdc
+# The sign-off constraints of each mode.
+set mode_sdcs {func constraints/nbr_func.sdc shift constraints/nbr_shift.sdc}
 
 # SYNTHESIS
 set top nbr
@@ -120,3 +122,10 @@ set gds_files [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layer_map $platform_dir/KLayout/asap7.lyt
+
+# GRADE
+# A grade of the block (NBR_GRADE, say nbr_1g6) sets its own values after
+# these, in flow/GRADE/config.tcl.
+if {[info exists ::env(NBR_GRADE)] && $::env(NBR_GRADE) ne ""} {
+  source [file join [file dirname [info script]] .. $::env(NBR_GRADE) config.tcl]
+}
