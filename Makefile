@@ -367,3 +367,4 @@ include eco/eco1.mk
 include spares/spares.mk
 include eco/eco2.mk
 include eco/eco2-masks.mk
+include grade/nbr_1g6.mk
