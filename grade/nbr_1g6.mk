@@ -42,3 +42,5 @@ g16-sources: $(G16)/design.json
 # finish, flow-ci, views, own checks and the rest) on the grade.
 g16-%: $(G16)/design.json
 	$(G16_MAKE) $*
+
+include grade/checks.mk

@@ -24,6 +24,9 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def note(self, rule, detail):
+        print(f"NOTE  {rule:<14} {detail}")
+
 
 # SETTINGS
 def read_settings(path):
@@ -132,14 +135,25 @@ def core_box(design):
 
 
 # RULES
-def check_utilization(report, design, masters, settings, label):
+def utilization_of(design, masters):
     core = core_box(design)
     area = 0.0
     for component in design["components"].values():
         width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
         area += width * height
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = area / core_area
+    return area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+# A grade whose outline binds, not a starting utilization, sets no target:
+# the check then reports utilization without a bound.
+def check_utilization(report, design, masters, settings, label, placed=None):
+    utilization = utilization_of(design, masters)
+    if not settings.get("target_utilization"):
+        detail = f"{100 * utilization:.2f}% of the core on the {label}"
+        if placed is not None:
+            detail += f", {100 * utilization_of(placed, masters):.2f}% placed"
+        report.note("utilization", detail + " (no target)")
+        return
     target = number(settings, "target_utilization")
     report.check(abs(utilization - target) <= 0.01, "utilization",
                  f"{100 * utilization:.2f}% of the core on the {label} (target {100 * target:.0f}% +/- 1)")
@@ -413,7 +427,7 @@ def main():
     report = Report()
 
     if args.floorplan:
-        check_utilization(report, read_def(args.floorplan), masters, settings, "floorplan")
+        check_utilization(report, read_def(args.floorplan), masters, settings, "floorplan", design)
     else:
         check_utilization(report, design, masters, settings, "placed design")
     check_outline(report, design, settings)

@@ -13,9 +13,11 @@ HOLD_ROUNDS   ?= $(foreach stage,cts route eco eco_shift,$(BUILD)/$(stage).def)
 OWN_CHECKS = check-clock-tree check-hold hold-classes check-vt check-scan check-reset-x clock-pairs \
              check-reset-windows
 
-.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions
+.PHONY: own-checks $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions \
+        clock-pair-sessions check-scan-watch-bad
 
-$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions: THREADS = 4
+$(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) hold-class-sessions reset-window-sessions clock-pair-sessions \
+  check-scan-watch-bad: THREADS = 4
 
 need = @for file in $(1); do test -f $$file || { echo "FAIL  missing $$file"; exit 1; }; done
 
@@ -29,19 +31,37 @@ own-checks:
 # CLOCK PAIRS
 # A report for the integration notes: the slack between clk_core and clk_ctl
 # both ways, which bounds their offset at the pins, and the slack of the
-# nand-to-core bound. A figure that cannot be read fails it.
-clock-pairs:
+# nand-to-core bound. A figure that cannot be read fails it. Given a document
+# that states the offset (CLOCK_PAIR_WINDOW), the slacks are also held to it.
+CLOCK_PAIRS       = $(CHECKS)/clock_pairs
+CLOCK_PAIR_WINDOW ?=
+CLOCK_PAIR_JUDGE   = python3 scripts/clock_pair_window.py --constraints $(FUNC_SDC)
+
+clock-pair-sessions:
 	$(call need,$(CLOCK_TREE_DB))
 	$(call fresh_spef,$(CLOCK_TREE_DB))
-	@rm -rf $(CHECKS)/clock_pairs && mkdir -p $(CHECKS)/clock_pairs; status=0; \
+	@rm -rf $(CLOCK_PAIRS) && mkdir -p $(CLOCK_PAIRS); status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  CHECK_CORNER=$$corner CHECK_DB=$(CLOCK_TREE_DB) CHECK_SPEF=$(call spef,$(CLOCK_TREE_DB)) \
-	  CHECK_REPORT=$(CHECKS)/clock_pairs/$$corner.txt \
-	    $(RUN_ROUTER) scripts/clock_pair_slack.tcl > $(CHECKS)/clock_pairs/$$corner.log 2>&1 || status=1; \
-	  if [ -f $(CHECKS)/clock_pairs/$$corner.txt ] && ! grep -q "no path" $(CHECKS)/clock_pairs/$$corner.txt; then \
-	    cat $(CHECKS)/clock_pairs/$$corner.txt; \
-	  else tail -5 $(CHECKS)/clock_pairs/$$corner.log; echo "FAIL  clock pair slack not read at $$corner"; status=1; fi; \
+	  CHECK_REPORT=$(CLOCK_PAIRS)/$$corner.txt \
+	    $(RUN_ROUTER) scripts/clock_pair_slack.tcl > $(CLOCK_PAIRS)/$$corner.log 2>&1 || status=1; \
+	  if [ -f $(CLOCK_PAIRS)/$$corner.txt ] && ! grep -q "no path" $(CLOCK_PAIRS)/$$corner.txt; then \
+	    cat $(CLOCK_PAIRS)/$$corner.txt; \
+	  else tail -5 $(CLOCK_PAIRS)/$$corner.log; echo "FAIL  clock pair slack not read at $$corner"; status=1; fi; \
 	done; exit $$status
+
+clock-pairs: clock-pair-sessions $(if $(CLOCK_PAIR_WINDOW),clock-pairs-bad)
+	$(if $(CLOCK_PAIR_WINDOW),@$(CLOCK_PAIR_JUDGE) --window $(CLOCK_PAIR_WINDOW) $(CLOCK_PAIRS))
+
+# An offset longer than a clk_core period must fail every row.
+clock-pairs-bad: clock-pair-sessions
+	@$(CLOCK_PAIR_JUDGE) --window tests/cases/clock_pair_window_bad.rst $(CLOCK_PAIRS) \
+	  > $(CHECKS)/clock_pairs_bad.log 2>&1; status=$$?; cat $(CHECKS)/clock_pairs_bad.log; \
+	rows=$$(( $$(echo $(CHECK_CORNERS) | wc -w) * 4 )); \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL  [A-Z][A-Z] clk_' $(CHECKS)/clock_pairs_bad.log) -eq $$rows ] \
+	  && ! grep -q '^PASS' $(CHECKS)/clock_pairs_bad.log; then \
+	  echo "impossible window caught on all $$rows rows, as it must be"; \
+	else echo "FAIL  the impossible clock pair window was not caught (exit $$status)"; exit 1; fi
 
 # CLOCK TREES
 check-clock-tree: check-clock-tree-bad
@@ -147,9 +167,14 @@ check-vt-bad:
 	else echo "FAIL  the bad threshold mix was not caught"; exit 1; fi
 
 # SCAN SHIFT
-check-scan: check-scan-bad
+# SCAN_WATCH names registers whose own flops are followed along their chains.
+# Its bad case breaks the chain ahead of them.
+SCAN_WATCH     ?=
+SCAN_WATCH_BAD ?= tests/cases/scan_shift_watch_bad.txt
+
+check-scan: check-scan-bad $(if $(SCAN_WATCH),check-scan-watch-bad)
 	$(call need,$(SCAN_DEF) $(SCAN_CHAINS))
-	scripts/scan_shift.sh $(SCAN_DEF) $(SCAN_CHAINS) $(CHECKS)/scan
+	$(if $(SCAN_WATCH),SCAN_WATCH="$(SCAN_WATCH)" )scripts/scan_shift.sh $(SCAN_DEF) $(SCAN_CHAINS) $(CHECKS)/scan
 
 # The broken chain, and no other, must fail in simulation.
 check-scan-bad:
@@ -161,16 +186,31 @@ check-scan-bad:
 	if [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL: 1 of' $(CHECKS)/scan_bad.log; then echo "broken chain caught, as it must be"; \
 	else echo "FAIL  the broken chain was not caught"; exit 1; fi
 
+# The chain broken ahead of the watched flops must fail, and so must they.
+check-scan-watch-bad:
+	$(call need,$(SCAN_DEF) $(SCAN_CHAINS))
+	@mkdir -p $(CHECKS)
+	@SCAN_WATCH="$(SCAN_WATCH)" scripts/scan_shift.sh $(SCAN_DEF) $(SCAN_CHAINS) $(CHECKS)/scan_watch_bad $(SCAN_WATCH_BAD) \
+	  > $(CHECKS)/scan_watch_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/scan_watch_bad.log; \
+	if [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL: 1 of [0-9]* chains, $(words $(SCAN_WATCH)) of $(words $(SCAN_WATCH)) watched' \
+	  $(CHECKS)/scan_watch_bad.log; then echo "watched flops on the broken chain caught, as they must be"; \
+	else echo "FAIL  the watched flops on the broken chain were not caught"; exit 1; fi
+
 # RESET
-RESET_PATCH ?=
+# The sources are the checkout's, or a patched copy's (RESET_SOURCES), with
+# RESET_PATCH applied on top.
+RESET_SOURCES ?=
+RESET_PATCH   ?=
+RESET_XCHECK   = scripts/reset_xcheck.sh $(if $(RESET_SOURCES),-s $(RESET_SOURCES) )
 
 check-reset-x: check-reset-x-bad
-	scripts/reset_xcheck.sh $(CHECKS)/reset $(RESET_PATCH)
+	$(RESET_XCHECK)$(CHECKS)/reset $(RESET_PATCH)
 
 # The patch takes the reset off dpN_die, and exactly those eight pins must fail.
 check-reset-x-bad:
 	@mkdir -p $(CHECKS)
-	@scripts/reset_xcheck.sh $(CHECKS)/reset_bad tests/cases/reset_xcheck_bad.patch > $(CHECKS)/reset_bad.log 2>&1; status=$$?; \
+	@$(RESET_XCHECK)$(CHECKS)/reset_bad tests/cases/reset_xcheck_bad.patch > $(CHECKS)/reset_bad.log 2>&1; status=$$?; \
 	cat $(CHECKS)/reset_bad.log; \
 	if [ $$status -ne 0 ] && grep -q 'RESET X CHECK FAIL: 8 outputs' $(CHECKS)/reset_bad.log \
 	  && [ $$(grep -c ' dp[0-7]_die$$' $(CHECKS)/reset_bad.log) -eq 8 ] \
@@ -179,8 +219,14 @@ check-reset-x-bad:
 
 # LINK RESET WINDOWS
 # The window of each link reset pin against clk_ctl, at every corner, must lie
-# inside the one that the interface states (Registers, Global registers).
-RESET_WINDOWS = $(CHECKS)/reset_windows
+# inside the one that the interface states (Registers, Global registers), or
+# that a grade's own document states. The clk_ctl period is the functional
+# constraints'.
+RESET_WINDOWS       = $(CHECKS)/reset_windows
+RESET_WINDOW_STATED ?= doc/interface.rst
+RESET_WINDOW_TIGHT  ?= tests/cases/reset_windows_tight.rst
+CTL_PERIOD           = $(shell sed -n 's/^create_clock -name clk_ctl -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+RESET_WINDOW_JUDGE   = python3 scripts/reset_windows.py --period $(CTL_PERIOD)
 
 reset-window-sessions:
 	$(call need,$(CLOCK_TREE_DB))
@@ -195,11 +241,11 @@ reset-window-sessions:
 	done; exit $$status
 
 check-reset-windows: check-reset-windows-bad
-	python3 scripts/reset_windows.py --interface doc/interface.rst $(RESET_WINDOWS)
+	$(RESET_WINDOW_JUDGE) --interface $(RESET_WINDOW_STATED) $(RESET_WINDOWS)
 
 # Windows narrower than the layout gives must fail on every pin edge.
 check-reset-windows-bad: reset-window-sessions
-	@python3 scripts/reset_windows.py --interface tests/cases/reset_windows_tight.rst $(RESET_WINDOWS) \
+	@$(RESET_WINDOW_JUDGE) --interface $(RESET_WINDOW_TIGHT) $(RESET_WINDOWS) \
 	  > $(CHECKS)/reset_windows_bad.log 2>&1; status=$$?; cat $(CHECKS)/reset_windows_bad.log; \
 	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL  rst_.* window .* outside the stated' $(CHECKS)/reset_windows_bad.log) -eq 8 ]; then \
 	  echo "narrow windows caught on all 8 pin edges, as they must be"; \

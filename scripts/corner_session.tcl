@@ -58,6 +58,7 @@ if {$routed} {
 # loads come after them.
 set ::clock_tree_built 1
 read_sdc $mode_sdc
+puts "constraints $mode_sdc"
 set_propagated_clock [all_clocks]
 if {$routed} {
   read_spef $spef

@@ -61,13 +61,25 @@ proc classify {path} {
   return "$to datapath"
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max [expr {$bar_pair_late + 1.0}] -sort_by_slack]
+# An endpoint's worst path can hide a path of another class into it, so the
+# two clock-pair classes are read on their own, and the other classes from
+# each endpoint's worst path.
 set count [dict create]
 set worst [dict create]
 set bars {"ctl-to-core" 40.0 "core-to-ctl" 9.0}
+set paths {}
+foreach {from to} {clk_ctl clk_core clk_core clk_ctl} {
+  lappend paths {*}[find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+    -group_path_count 200000 -endpoint_path_count 1 -slack_max [expr {$bar_pair_late + 1.0}] -sort_by_slack]
+}
+set pair_paths [llength $paths]
+lappend paths {*}[find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+  -slack_max [expr {$bar + 1.0}] -sort_by_slack]
+set index 0
 foreach path $paths {
   set class [classify $path]
+  incr index
+  if {$index > $pair_paths && $class in {ctl-to-core core-to-ctl}} { continue }
   set slack [get_property $path slack]
   set limit [expr {[dict exists $bars $class] ? [dict get $bars $class] : $bar}]
   if {$slack >= $limit} { continue }

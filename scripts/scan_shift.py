@@ -87,7 +87,7 @@ def next_stages(net, loads, instances):
     return found
 
 
-def trace_chain(index, instances, loads):
+def trace_chain(index, instances, loads, places=None):
     net = f"scan_in[{index}]"
     flops = 0
     latches = 0
@@ -112,6 +112,8 @@ def trace_chain(index, instances, loads):
             flops += 1
             inversions += 1
             net = pins.get("QN")
+            if places is not None:
+                places[name] = (index, flops, inversions % 2, net)
         else:
             latches += 1
             net = pins.get("Q")
@@ -217,7 +219,11 @@ def write_models(folder):
 
 
 # TESTBENCH
-def write_testbench(path, top, ports, lengths, inversions):
+def hierarchical(net):
+    return f"u_nbr.{net} " if net.startswith("\\") else f"u_nbr.{net}"
+
+
+def write_testbench(path, top, ports, lengths, inversions, watches=()):
     chains = len(lengths)
     cycles = 2 * max(lengths) + 16
     lines = [
@@ -273,9 +279,21 @@ def write_testbench(path, top, ports, lengths, inversions):
         "  int checked [CHAINS];",
         "  int mismatches [CHAINS];",
         "  int first_mismatch [CHAINS];",
+    ]
+    if watches:
+        lines += [
+            f"  localparam int WATCHES = {len(watches)};",
+            "  int watch_checked [WATCHES];",
+            "  int watch_mismatches [WATCHES];",
+        ]
+    lines += [
         "",
         "  initial begin",
         "    int failures;",
+    ]
+    if watches:
+        lines += ["    int watch_failures;"]
+    lines += [
         "    logic expected;",
         "    string first;",
         f"    #{TEST_PERIOD_NS / 2};",
@@ -295,6 +313,18 @@ def write_testbench(path, top, ports, lengths, inversions):
         "          end",
         "        end",
         "      end",
+    ]
+    # A watched flop at place p of its chain holds, after edge m, the bit
+    # applied before edge m - p + 1.
+    for number, (name, chain, place, invert, net) in enumerate(watches):
+        lines += [
+            f"      if (edge_count >= {place}) begin",
+            f"        watch_checked[{number}]++;",
+            f"        if ({hierarchical(net)} !== (pattern[edge_count - {place} + 1][{chain}] ^ 1'b{invert}))",
+            f"          watch_mismatches[{number}]++;",
+            "      end",
+        ]
+    lines += [
         "      #1;",
         "    end",
         "",
@@ -307,8 +337,29 @@ def write_testbench(path, top, ports, lengths, inversions):
         '      first = mismatches[chain] != 0 ? $sformatf("%0d", first_mismatch[chain]) : "-";',
         '      $display("%6d %8d %7d %8d %10d %14s", chain, LENGTH[chain], INVERT[chain], checked[chain], mismatches[chain], first);',
         "    end",
-        "    if (failures != 0)",
-        '      $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);',
+    ]
+    if watches:
+        lines += [
+            "    watch_failures = 0;",
+            '    $display("%-40s %6s %6s %8s %10s", "watched flop", "chain", "place", "checked", "mismatches");',
+        ]
+        for number, (name, chain, place, invert, net) in enumerate(watches):
+            label = name.replace("\\", "\\\\")
+            lines += [
+                f"    if (watch_mismatches[{number}] != 0 || watch_checked[{number}] < {place})",
+                "      watch_failures++;",
+                f'    $display("%-40s %6d %6d %8d %10d", "{label}", {chain}, {place}, watch_checked[{number}], watch_mismatches[{number}]);',
+            ]
+        lines += [
+            "    if (failures != 0 || watch_failures != 0)",
+            '      $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d of %0d watched flops", failures, CHAINS, watch_failures, WATCHES);',
+        ]
+    else:
+        lines += [
+            "    if (failures != 0)",
+            '      $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);',
+        ]
+    lines += [
         "    else",
         '      $display("SCAN SHIFT PASS: %0d chains, %0d cycles", CHAINS, CYCLES);',
         "    $finish;",
@@ -326,12 +377,25 @@ def main():
     parser.add_argument("--chains", required=True, help="chain report of the stitching step")
     parser.add_argument("--out", required=True, help="folder for the testbench, models and file list")
     parser.add_argument("--break", dest="edits", help="exchange scan inputs as the file says, in a copy")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="register, as the RTL names it, whose own flop is checked along its chain")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     top, ports, instances, text = read_netlist(args.netlist)
     loads = build_loads(instances)
     report = read_chain_report(args.chains)
+
+    # A watched flop is expected where the layout's own netlist places it, so
+    # that an edit which moves it fails as the chain does.
+    places = {}
+    if args.watch:
+        for index in range(len(report)):
+            try:
+                trace_chain(index, instances, loads, places)
+            except ChainError:
+                pass
+
     netlist = args.netlist
     if args.edits:
         text = break_netlist(text, instances, loads, args.edits)
@@ -380,8 +444,23 @@ def main():
         print("FAIL  the netlist and the chain report disagree on the scan flop count")
         failures += 1
 
+    # WATCHED REGISTERS
+    # Synthesis names a register's flop after it, with a cell suffix ($_DFF_P_).
+    watches = []
+    for register in args.watch:
+        pattern = re.compile(re.escape(register) + r"(\$_\w+)?")
+        found = [name for name in places if pattern.fullmatch(name.lstrip("\\"))]
+        if len(found) != 1:
+            print(f"FAIL  {register}: {len(found)} flops on the traced chains, 1 expected")
+            failures += 1
+            continue
+        flop = found[0].lstrip("\\")
+        chain, place, invert, net = places[found[0]]
+        print(f"watched {flop}: chain {chain}, flop {place} of {lengths[chain]}")
+        watches.append((flop, chain, place, invert, net))
+
     # SIMULATION INPUTS
-    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), top, ports, lengths, inversions)
+    write_testbench(os.path.join(args.out, "scan_shift_tb.sv"), top, ports, lengths, inversions, watches)
     models = write_models(os.path.join(args.out, "models"))
     with open(os.path.join(args.out, "files.txt"), "w") as files:
         files.write("\n".join(os.path.abspath(path) for path in models + [netlist]) + "\n")

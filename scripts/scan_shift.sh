@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: scripts/scan_shift.sh DEF CHAIN_REPORT OUT_DIR [EDIT_FILE]
 # With an edit file, the chains are broken in a copy of the netlist first.
+# SCAN_WATCH names registers whose own flops are also checked along their chains.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 def=$1
@@ -27,7 +28,11 @@ if ! SCAN_DEF=$(realpath "$def") SCAN_NETLIST="$out/netlist.v" \
 fi
 
 # TRACE AND TESTBENCH
-python3 "$root/scripts/scan_shift.py" "$out/netlist.v" --chains "$chains" --out "$out" ${edits:+--break "$edits"}
+watches=()
+for register in ${SCAN_WATCH:-}; do
+  watches+=(--watch "$register")
+done
+python3 "$root/scripts/scan_shift.py" "$out/netlist.v" --chains "$chains" --out "$out" ${edits:+--break "$edits"} "${watches[@]}"
 trace=$?
 if [ ! -f "$out/files.txt" ]; then
   echo "FAIL  no testbench written"

@@ -4,3 +4,8 @@
 # places, power grid and every other setting are the 1.4 GHz grade's.
 set flow_sdc constraints/nbr_1g6_flow.sdc
 dict set mode_sdcs func constraints/nbr_1g6_func.sdc
+
+# FLOORPLAN
+# The outline binds the grade, not the 1.4 GHz grade's starting utilization,
+# so the floorplan check reports utilization with no target.
+set target_utilization {}

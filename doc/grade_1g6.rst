@@ -1,0 +1,184 @@
+Mistigris-NBR 1.6 GHz grade
+===========================
+
+The 1.6 GHz grade is release 1.4's block closed with the bridge PLL at
+1.6 GHz. The function is release 1.4's, with both functional changes (the
+counter copies held across a link reset, and the sticky link-lost bit of
+LINK_STATUS). The outline (559.818 x 143.370 um), pins, pin order, 22 SRAMs,
+power grid and routing layers are the 1.4 GHz grade's. The layout is new,
+from the RTL, so every mask is new. In the grade the link-lost register is
+an ordinary register, swapped for a scan flop and stitched into a chain
+like every other. The grade is released as 2.0, and the 1.4 GHz releases
+stay as they are.
+
+Clocks
+------
+
+=========  =========  ======================  ========================
+Clock      Period     Setup uncertainty       1.4 GHz grade
+=========  =========  ======================  ========================
+clk_core   625 ps     19 ps (3%, rounded up)  714 ps, 22 ps
+clk_ctl    1,250 ps   38 ps                   1,428 ps, 43 ps
+clk_hrx    1,000 ps   30 ps                   unchanged
+clk_htx    1,000 ps   30 ps                   unchanged
+clk_nand   1,666 ps   50 ps                   unchanged
+test       10 ns      300 ps                  unchanged
+=========  =========  ======================  ========================
+
+clk_ctl is still clk_core divided by two outside the block, with rising
+edges aligned at the pins. Hold uncertainty is 8 ps on every clock. Port
+budgets, drivers, loads, derates, IR drop, the bench goals and the
+specification's own limits (hold cells, SLVT share, insertion, skew, SRAM
+advance) are the 1.4 GHz grade's.
+
+The grade's constraints are ``constraints/nbr_1g6_func.sdc`` for sign-off and
+``constraints/nbr_1g6_flow.sdc`` for the flow. The shift mode's constraints
+are shared with the 1.4 GHz grade, since the test clock does not change.
+
+Release 1.4 at the new clocks
+-----------------------------
+
+Before the first layout we timed release 1.4's routed layout with the
+grade's sign-off constraints at SS, with the 5% derates and extracted wires
+(run g16-plan-1). Each endpoint is counted once, in the class of its worst
+path, except that the paths between clk_core and clk_ctl are read on their
+own against the clock-pair window (below).
+
+==================  ======  =========  =========  ===========================================================
+Class               Bar     Endpoints  Worst      Worst path
+==================  ======  =========  =========  ===========================================================
+clk_core datapath   0       43         -35.6 ps   ``u_rx_buffer.in_use[1]`` to ``u_rx_buffer.below_limit[0]``
+SRAM reads          0       0          met
+SRAM writes         0       0          met
+dispatch hops       0       1          -3.2 ps    ``u_dispatch.g_west[2].u_merge.owner_busy`` to a port's
+                                                  readback clock gate enable
+CRC                 0       0          met
+ctl to core         40 ps   8          -27.9 ps   ``u_regs.limit[0][1]`` to ``u_rx_buffer.below_limit[0]``
+core to ctl         9 ps    0          met
+AXI4-Lite ports     0       31         -29.8 ps   ``s_axi_wvalid`` to ``u_regs.write_data[23]``
+other ports         0       0          met
+crossing bounds     0       0          met
+==================  ======  =========  =========  ===========================================================
+
+The 1.4 GHz layout misses by 36 ps inside clk_core and by 68 ps on the
+clock-pair bar, close to the 27 ps and 68 ps that the period change alone
+predicts. The causes and the planned fixes:
+
+* clk_core datapath. Nearly all of the 43 endpoints are the receive
+  buffer's credit comparison (``below_limit``), which compares the
+  occupancy of each class with the LINK_LIMIT value in nine levels of RVT
+  logic. The 1.4 GHz layout had no reason to use faster cells there. The
+  fix is the flow's own, synthesis and repair at 625 ps with LVT and SLVT
+  cells allowed, within the SLVT limit. An RTL change (a registered compare)
+  is held back unless the placed timing shows the class still failing.
+* SRAM reads and writes. None fail. The read budget is 625 - 19 ps
+  uncertainty - about 240 ps access (218 ps typical plus the 10% derate of
+  a typical-only view) - about 15 ps setup, which leaves about 350 ps for
+  the wire to the register next to the macro, with up to 20 ps more from
+  the SRAM's clock advance.
+* Dispatch hops. One clock gate enable misses by 3 ps, and the same
+  repair covers it.
+* CRC. Met, with the CRC's registered halves of release 1.0.
+* ctl to core. The same ``below_limit`` comparison, now reading LINK_LIMIT
+  from ``u_regs`` in clk_ctl. A ctl-to-core path has one clk_core period,
+  625 - 19 - 40 = 566 ps with the window's late allowance. The flow's
+  constraints carry the window as inter-clock uncertainty, so synthesis and
+  every repair round close these paths against 59 ps of uncertainty rather
+  than 19. The plan's rule that values cross between the two domains in
+  adjacent registers already holds, so no RTL change is planned.
+* core to ctl. Met. These paths also have one clk_core period, and the
+  window's 9 ps early allowance is carried the same way (47 ps).
+* AXI4-Lite ports. The budget inside the block is 1,250 - 785 - 38 =
+  427 ps each way, against 600 ps before. The worst path is the write
+  strobe fanning out to 32 data enables through a 37-load buffer pair and
+  two hold cells. Repair at the new budget rebuilds the fanout, and the hold
+  cells were placed for the 1.4 GHz budget, so a new layout does not keep
+  them.
+* Crossing bounds. Met. The bounds follow the periods (next section).
+
+At FF, the same layout reads 41.1 ps of core-to-ctl hold and 8.5 ps of
+ctl-to-core hold, so the early allowance of 9 ps would also fail by 0.5 ps
+on this layout. The flow's constraints carry both hold allowances (17 ps
+and 48 ps of hold uncertainty between the pair).
+
+Crossing bounds
+---------------
+
+The bound of each asynchronous pair is the lesser of the source period and
+2 x T_read - 60 ps, as in the plan (Clocking, Crossings). Only the pairs
+with clk_core or clk_ctl change:
+
+==============  ===========  ===================  ========  ==============
+From, to        T_source     2 x T_read - 60 ps   Bound     1.4 GHz grade
+==============  ===========  ===================  ========  ==============
+hrx to core     1,000 ps     1,190 ps             1,000 ps  1,000 ps
+core to hrx     625 ps       1,940 ps             625 ps    714 ps
+core to htx     625 ps       1,940 ps             625 ps    714 ps
+core to nand    625 ps       3,272 ps             625 ps    714 ps
+nand to core    1,666 ps     1,190 ps             1,190 ps  1,368 ps
+htx to core     1,000 ps     1,190 ps             1,000 ps  1,000 ps
+ctl to hrx      1,250 ps     1,940 ps             1,250 ps  1,428 ps
+ctl to htx      1,250 ps     1,940 ps             1,250 ps  1,428 ps
+==============  ===========  ===================  ========  ==============
+
+The reset pins of clk_core and clk_ctl, and the scan ports in functional
+mode, are bounded by one period of their clock (625 and 1,250 ps).
+
+Clock pair window
+-----------------
+
+Release 1.4 lets the chip deliver clk_ctl up to 40 ps after and 9 ps before
+clk_core at the pins (integration notes, clk_core and clk_ctl). The grade
+keeps that window, so a chip built to it needs no change. At every corner:
+
+=====================  ===========  ==========================================
+Paths                  Check        Bar
+=====================  ===========  ==========================================
+clk_ctl to clk_core    setup        40 ps, clk_ctl launching 40 ps late
+clk_core to clk_ctl    hold         40 ps, clk_ctl capturing 40 ps late
+clk_ctl to clk_core    hold         9 ps, clk_ctl launching 9 ps early
+clk_core to clk_ctl    setup        9 ps, clk_ctl capturing 9 ps early
+=====================  ===========  ==========================================
+
+The flow closes the four against these bars as extra uncertainty between
+the two clocks (59, 48, 17 and 47 ps, each on top of the capture clock's
+own). The sign-off constraints keep the specification's uncertainty, and the
+project's clock-pair check holds the sign-off layout to the bars.
+
+Link reset windows
+------------------
+
+The rule of the link reset pins against clk_ctl is the interface's
+(Registers, Global registers): a pin edge before its window is taken by the
+rising clk_ctl edge E, one after it by the edge after E, and one inside it by
+either. The windows come from the layout's reset tree, so the grade states
+its own. They are in ps from E at the pins, and hold at every corner while
+the clocks run as the integration notes require.
+
+==========  ==============  ==============
+Pin         Fall window ps  Rise window ps
+==========  ==============  ==============
+rst_core_n  -210 to 100     60 to 260
+rst_hrx_n   -110 to 140     100 to 340
+rst_htx_n   -230 to 80      50 to 240
+rst_nand_n  -480 to -30     -180 to 80
+==========  ==============  ==============
+
+These are the windows measured on the grade's routed layout from the flow of
+f6cdacf, each widened to the next 10 ps. The rst_nand_n windows lie up to
+170 ps later than release 1.4's and the others move by up to 50 ps, so a
+chip that times these pins must take the grade's windows. They are measured
+again on every new layout: the project's reset-window check fails when a
+measured window leaves the stated one, or when a stated window is not
+narrower than the 1,250 ps clk_ctl period. On that layout the counters'
+clear comes at least 1,642 ps after the last clk_ctl sample that a read can
+return (limit 1,000 ps).
+
+Area
+----
+
+The outline is the package's and stays. The 1.4 GHz grade started at 62%
+utilization, which was a starting point and not a bound on the grade. The
+grade meets the period by synthesis and repair at the new clocks (cell
+choice and threshold swaps) and reports its utilization and where the area
+went, in the figures below.
