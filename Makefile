@@ -62,8 +62,10 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 place: $(BUILD)/place.odb
 
 # CHECKS
+SIGNOFF_CONFIG ?= signoff/nbr.toml
+
 early: $(BUILD)/place.odb
-	signoff run signoff/nbr.toml --early $(BUILD)/place.def --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(BUILD)/early
 
 check-floorplan: $(BUILD)/place.odb check-floorplan-bad
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def $(BUILD)/place.def
@@ -291,7 +293,7 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 # does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.4
+signoff: signoff-2.0
 
 signoff-1.4: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
 	@status=0; \

@@ -13,7 +13,7 @@ G16_RTL       = $(addprefix $(G16_SRC)/,$(RTL_FILES))
 G16_FUNC_SDC := constraints/nbr_1g6_func.sdc
 G16_FLOW_SDC := constraints/nbr_1g6_flow.sdc $(G16_FUNC_SDC)
 G16_MAKE      = $(MAKE) BUILD=$(G16) NBR_GRADE=nbr_1g6 RTL_FILES="$(G16_RTL)" \
-                FUNC_SDC=$(G16_FUNC_SDC) FLOW_SDC="$(G16_FLOW_SDC)"
+                FUNC_SDC=$(G16_FUNC_SDC) FLOW_SDC="$(G16_FLOW_SDC)" SIGNOFF_CONFIG=signoff/nbr_1g6.toml
 
 .PHONY: g16-sources
 
@@ -43,4 +43,34 @@ g16-sources: $(G16)/design.json
 g16-%: $(G16)/design.json
 	$(G16_MAKE) $*
 
+# SIGN-OFF
+# make signoff signs off the grade: the flow at its own thread count first,
+# since the views pin theirs, then the views, the whole sign-off, the own
+# checks and the floorplan rules. Each step runs even when one before it
+# fails, and the target fails if any does. SIGNOFF_FLAGS = --record renews
+# runs/signoff.csv.
+.PHONY: signoff-2.0 g16-ci-function
+
+signoff-2.0: $(G16)/design.json
+	@status=0; \
+	  $(G16_MAKE) finish || status=1; \
+	  $(G16_MAKE) views || status=1; \
+	  signoff run signoff/nbr_1g6.toml --out build/signoff-g16 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) g16-own-checks || status=1; \
+	  $(MAKE) g16-check-floorplan || status=1; \
+	  exit $$status
+
+g16-ci-function: $(G16)/design.json
+	signoff run signoff/nbr_1g6.toml --only lock,design,bench,coverage,mutants --out build/signoff-g16-function
+
 include grade/checks.mk
+
+# HAND-OFF VIEWS
+# The grade's text views are committed in views/nbr_1g6, where the sign-off's
+# rebuilt check holds them to the ones built here.
+.PHONY: g16-views-copy
+
+g16-views-copy:
+	$(G16_MAKE) views
+	mkdir -p views/nbr_1g6
+	cd $(G16)/views && cp $(VIEW_TEXT) $(CURDIR)/views/nbr_1g6/

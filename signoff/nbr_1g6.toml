@@ -91,3 +91,29 @@ to = ["u_reset_core.g_pin[*].stage", "u_reset_ctl.g_pin[*].stage", "u_reset_link
       "u_reset_hrx.g_pin[*].stage", "u_reset_htx.g_pin[*].stage", "u_reset_nand.g_pin[*].stage"]
 modes = ["func"]
 reason = "reset pins assert asynchronously and reach only the two-flop pin synchronizers of the reset blocks, and shift holds them inactive by case analysis"
+
+# HAND-OFF VIEWS
+# The grade's text views of make g16-views, committed in views/nbr_1g6.
+[[rebuilt]]
+committed = "views/nbr_1g6/*.lef"
+built = "build/g16/views/*.lef"
+
+[[rebuilt]]
+committed = "views/nbr_1g6/*.lib"
+built = "build/g16/views/*.lib"
+
+[[rebuilt]]
+committed = "views/nbr_1g6/*.sdc"
+built = "build/g16/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/nbr_1g6/*.rst"
+built = "build/g16/views/*.rst"
+
+[[rebuilt]]
+committed = "views/nbr_1g6/*.txt"
+built = "build/g16/views/*.txt"
+
+[[rebuilt]]
+committed = "views/nbr_1g6/nbr_black_box.v"
+built = "build/g16/views/nbr_black_box.v"
