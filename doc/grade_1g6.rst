@@ -61,16 +61,23 @@ crossing bounds     0       0          met
 ==================  ======  =========  =========  ===========================================================
 
 The 1.4 GHz layout misses by 36 ps inside clk_core and by 68 ps on the
-clock-pair bar, close to the 27 ps and 68 ps that the period change alone
-predicts. The causes and the planned fixes:
+clock-pair bar. The pair figure is release 1.4's own slack moved by the
+period and the uncertainty, exactly. The clk_core figure is 9 ps worse than
+the 27 ps that the period change predicts from the sign-off's +59.6 ps,
+because the project's timer reads that path at +50.4 ps at 714 ps where the
+sign-off reads its worst path at +59.6 ps. The difference is only on paths
+within one clock, which suggests a different removal of common clock path
+pessimism, and it is not traced. The causes and the planned fixes:
 
-* clk_core datapath. Nearly all of the 43 endpoints are the receive
-  buffer's credit comparison (``below_limit``), which compares the
-  occupancy of each class with the LINK_LIMIT value in nine levels of RVT
-  logic. The 1.4 GHz layout had no reason to use faster cells there. The
-  fix is the flow's own, synthesis and repair at 625 ps with LVT and SLVT
-  cells allowed, within the SLVT limit. An RTL change (a registered compare)
-  is held back unless the placed timing shows the class still failing.
+* clk_core datapath. 41 of the 43 endpoints are in the receive buffer's
+  read side: the per-port credit comparison ``below_limit`` (7), the class
+  heads ``head`` and ``head_class`` (26) and the read slot and class (8).
+  Each compares a port's occupancy with its CREDIT_LIMIT or picks the next
+  class in eight to nine levels of RVT logic, which the 1.4 GHz layout had
+  no reason to speed up. The other two are port queue registers. The fix is
+  the flow's own, synthesis and repair at 625 ps with LVT and SLVT cells
+  allowed, within the SLVT limit. A registered compare would be the RTL
+  change if the placed timing still showed the class failing.
 * SRAM reads and writes. None fail. The read budget is 625 - 19 ps
   uncertainty - about 240 ps access (218 ps typical plus the 10% derate of
   a typical-only view) - about 15 ps setup, which leaves about 350 ps for
@@ -79,26 +86,31 @@ predicts. The causes and the planned fixes:
 * Dispatch hops. One clock gate enable misses by 3 ps, and the same
   repair covers it.
 * CRC. Met, with the CRC's registered halves of release 1.0.
-* ctl to core. The same ``below_limit`` comparison, now reading LINK_LIMIT
-  from ``u_regs`` in clk_ctl. A ctl-to-core path has one clk_core period,
-  625 - 19 - 40 = 566 ps with the window's late allowance. The flow's
-  constraints carry the window as inter-clock uncertainty, so synthesis and
-  every repair round close these paths against 59 ps of uncertainty rather
-  than 19. The plan's rule that values cross between the two domains in
-  adjacent registers already holds, so no RTL change is planned.
+* ctl to core. The same ``below_limit`` comparison, with CREDIT_LIMIT
+  read from ``u_regs`` in clk_ctl. The compare sits in the crossing itself
+  (``u_regs.limit`` feeds ``in_use < limit`` with no clk_core register
+  between), so these paths carry eight cells. A ctl-to-core path has one
+  clk_core period, 625 - 19 - 40 = 566 ps with the window's late allowance.
+  The flow's constraints carry the window as inter-clock uncertainty, so
+  synthesis and every repair round close these paths against 59 ps of
+  uncertainty in all rather than 19. The fix at the cause, a clk_core copy
+  of each CREDIT_LIMIT beside the receive buffer, costs 64 flops and a
+  core cycle on a limit change, and is held back unless the layout misses
+  the bar.
 * core to ctl. Met. These paths also have one clk_core period, and the
   window's 9 ps early allowance is carried the same way (47 ps).
 * AXI4-Lite ports. The budget inside the block is 1,250 - 785 - 38 =
-  427 ps each way, against 600 ps before. The worst path is the write
-  strobe fanning out to 32 data enables through a 37-load buffer pair and
-  two hold cells. Repair at the new budget rebuilds the fanout, and the hold
+  427 ps each way, against 600 ps before. The worst path is
+  ``s_axi_wvalid`` fanning out to the 32 write data enables through a
+  buffer and inverter pair of 37 loads each, and two hold cells. Repair at the new budget rebuilds the fanout, and the hold
   cells were placed for the 1.4 GHz budget, so a new layout does not keep
   them.
 * Crossing bounds. Met. The bounds follow the periods (next section).
 
 At FF, the same layout reads 41.1 ps of core-to-ctl hold and 8.5 ps of
-ctl-to-core hold, so the early allowance of 9 ps would also fail by 0.5 ps
-on this layout. The flow's constraints carry both hold allowances (17 ps
+ctl-to-core hold. Hold does not depend on the period, so release 1.4 itself
+allows only 8 ps early, not the 9 ps stated since release 1.1 (its
+integration notes now say so). The flow's constraints carry both hold allowances (17 ps
 and 48 ps of hold uncertainty between the pair).
 
 Crossing bounds
@@ -140,9 +152,9 @@ clk_ctl to clk_core    hold         9 ps, clk_ctl launching 9 ps early
 clk_core to clk_ctl    setup        9 ps, clk_ctl capturing 9 ps early
 =====================  ===========  ==========================================
 
-The flow closes the four against these bars as extra uncertainty between
-the two clocks (59, 48, 17 and 47 ps, each on top of the capture clock's
-own). The sign-off constraints keep the specification's uncertainty, and the
+The flow closes the four against these bars as uncertainty between the two
+clocks: 59, 48, 17 and 47 ps in all, each the bar plus the capture clock's
+own uncertainty (19 + 40, 8 + 40, 8 + 9 and 38 + 9). The sign-off constraints keep the specification's uncertainty, and the
 project's clock-pair check holds the sign-off layout to the bars.
 
 Link reset windows

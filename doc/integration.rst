@@ -82,8 +82,11 @@ chip may let the edges drift apart at the pins:
 * clk_ctl may arrive up to 40 ps after clk_core. The hold of paths from
   clk_core into clk_ctl at FF binds (40.7 ps of slack), ahead of the setup of
   paths from clk_ctl into clk_core at SS (58.9 ps).
-* clk_ctl may arrive up to 9 ps before clk_core. The hold of paths from
-  clk_ctl into clk_core at FF binds (9.5 ps of slack).
+* clk_ctl may arrive up to 9 ps before clk_core in releases 1.1 to 1.3,
+  and up to 8 ps in release 1.4. The hold of paths from clk_ctl into
+  clk_core at FF binds: 9.5 ps of slack in releases 1.1 to 1.3, and 8.5 ps
+  in release 1.4 (own-checks-eco2-1), whose layout edit moved one clk_ctl
+  leaf. The 1.0 ps drop is not traced to a path.
 
 The slacks already count the 8 ps hold uncertainty and the 5% derates of the
 constraints. They come from the project's clock-pair report, which reads the

@@ -66,6 +66,8 @@ proc classify {path} {
 # each endpoint's worst path.
 set count [dict create]
 set worst [dict create]
+set groups [dict create]
+set group_worst [dict create]
 set bars {"ctl-to-core" 40.0 "core-to-ctl" 9.0}
 set paths {}
 foreach {from to} {clk_ctl clk_core clk_core clk_ctl} {
@@ -85,6 +87,9 @@ foreach path $paths {
   if {$slack >= $limit} { continue }
   dict incr count $class
   if {![dict exists $worst $class]} { dict set worst $class $path }
+  set register [regsub -all {\[[0-9]+\]} [regsub {\$.*$} [get_full_name [get_property $path endpoint]] ""] {[*]}]
+  dict incr groups "$class|$register"
+  if {![dict exists $group_worst "$class|$register"]} { dict set group_worst "$class|$register" $slack }
 }
 
 set channel [open $report w]
@@ -105,6 +110,12 @@ foreach class [concat $order [lsort [dict keys $count]]] {
   puts $channel [format "%-18s %9.1f %10d %9.1f  %s -> %s (%d pins)" $class $limit [dict get $count $class] \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]] [llength $points]]
+}
+puts $channel ""
+puts $channel "Endpoints below the bar by class and register"
+foreach key [lsort [dict keys $groups]] {
+  lassign [split $key |] class register
+  puts $channel [format "  %-18s %5d  worst %7.1f ps  %s" $class [dict get $groups $key] [dict get $group_worst $key] $register]
 }
 puts $channel ""
 foreach class [dict keys $worst] {

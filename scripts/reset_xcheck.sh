@@ -39,10 +39,14 @@ for file in "${sources[@]}"; do
   fi
 done
 
+# CLK_CORE FROM THE DESIGN FILE
+core_half=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 500)' "$design_root/design.json")
+echo "clk_core half period $core_half ps"
+
 # RUN
 cd "$out"
 start=$SECONDS
-timeout 600 "$root/tools/sim_check.sh" nbr_reset_xcheck "$threads" "${sources[@]}" > sim.log 2>&1
+timeout 600 "$root/tools/sim_check.sh" nbr_reset_xcheck "$threads" "${sources[@]}" -- -G CORE_HALF=$core_half > sim.log 2>&1
 status=$?
 grep -v 'warning:' sim.log
 echo "simulation exit $status, $((SECONDS - start)) s"

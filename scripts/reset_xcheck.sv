@@ -1,7 +1,8 @@
 module nbr_reset_xcheck;
   timeunit 1ps;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
+  parameter real CORE_HALF = 357.0;        // ps, half the design file's clk_core period
   localparam int PORTS = 8;
   localparam time RESET_LENGTH = 100_000;  // 60 clk_nand cycles
   localparam time CHECK_START = 60_000;    // every reset synchronizer has asserted
@@ -15,7 +16,7 @@ module nbr_reset_xcheck;
   logic clk_nand = 1'b0;
 
   // clk_ctl is clk_core divided by two, with rising edges aligned.
-  always #357 begin
+  always #(CORE_HALF) begin
     clk_core = !clk_core;
     if (clk_core)
       clk_ctl = !clk_ctl;
