@@ -6,5 +6,8 @@ list=$2
 top=$3
 shift 3
 mkdir -p "$build"
-exec poppy sim -f "$list" --top "$top" --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 \
+
+# The bench's time scale comes from design.json by way of tests/run_bench.sh.
+timescale=${NBR_TB_TIMESCALE:-1ns/1ps}
+exec poppy sim -f "$list" --top "$top" --timescale "$timescale" --seed 1 --threads 4 --build-threads 4 \
   --cache "$build/cache" "$@"
