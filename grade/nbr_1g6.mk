@@ -65,6 +65,8 @@ g16-ci-function: $(G16)/design.json
 
 include grade/checks.mk
 
+include grade/bench.mk
+
 # HAND-OFF VIEWS
 # The grade's text views are committed in views/nbr_1g6, where the sign-off's
 # rebuilt check holds them to the ones built here.
@@ -74,3 +76,21 @@ g16-views-copy:
 	$(G16_MAKE) views
 	mkdir -p views/nbr_1g6
 	cd $(G16)/views && cp $(VIEW_TEXT) $(CURDIR)/views/nbr_1g6/
+
+# DRC DRAWS
+# Further draws of the sign-off's DRC on the grade's layout, each in a folder
+# of its own, and the windows that they and the sign-off's own draw cover.
+G16_DRC_SEEDS ?= 1 2 3 4 5 6
+
+.PHONY: g16-drc-draws g16-drc-windows
+
+g16-drc-draws:
+	@status=0; for seed in $(G16_DRC_SEEDS); do \
+	  signoff run signoff/nbr_1g6.toml --only drc --seed $$seed -j 3 --out build/g16-drc-$$seed \
+	    > build/g16-drc-$$seed.log 2>&1 || status=1; \
+	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' build/g16-drc-$$seed.log)"; \
+	done; exit $$status
+
+g16-drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(G16)/final.def $(DIE_W) $(DIE_H) build/signoff-g16 \
+	  $(wildcard build/g16-drc-*/)

@@ -29,6 +29,7 @@ array("rtl_files", design["files"])
 array("bench_files", files)
 array("runs", runs)
 print("period=%s" % period)
+print("timescale=%s" % shlex.quote(bench.get("timescale") or "1ns/1ps"))
 print("bench_top=%s" % shlex.quote(bench.get("top") or "nbr_tb"))
 PY
 )"
@@ -37,6 +38,7 @@ PY
 models=(tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv)
 all_files=("${models[@]}" "${rtl_files[@]}" "${bench_files[@]}")
 printf '%s\n' "${all_files[@]/#/$root/}" > "$build/files.f"
+export NBR_TB_TIMESCALE=$timescale
 
 failures=0
 
@@ -79,7 +81,7 @@ run_all() {
 
 # VERILATOR
 if [ "$mode" = verilator ] || [ "$mode" = all ]; then
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -j 4 \
       --top-module "$bench_top" --Mdir "$build/verilator" -o "$bench_top" \
       -f "$build/files.f" > "$build/logs/verilator-build.log" 2>&1; then
     echo "verilator build failed, see $build/logs/verilator-build.log"
