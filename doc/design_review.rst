@@ -13,7 +13,11 @@ and a trial layout by a reviewer with no part in it, before the layout edit
 was final. Rows EC1 to EC6 are the findings on the plan of ECO 2 (the
 link-lost bit made from spares, release 1.4), read against the plan, the
 interface and a trial layout by a reviewer with no part in the change,
-before the layout that is signed off was made.
+before the layout that is signed off was made. Rows G1 to G4 are the
+findings on the plan of the 1.6 GHz grade (release 2.0), and rows GR1 to
+GR12 those of the review of the grade's plan and its bench derivations, read
+by a reviewer with no part in them after the first layout and before the
+sign-off run.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -541,3 +545,126 @@ Murphi runs pass under make model.
      - minor
      - The table says "see text".
      - The interface.
+   * - G1
+     - With the bench at 1 ps precision, the 312.5 ps half period of
+       clk_core rounds, so clk_core runs at 626 ps and clk_ctl at 1,252 ps.
+       ECO 1's timed reads and ECO 2's edge count from the first clk_ctl edge
+       drift, and every counter and LINK_STATUS run would fail on a correct
+       design.
+     - serious
+     - The grade's design file gives the bench 100 fs precision, and every
+       run measures and checks the clk_core and clk_ctl periods that it
+       makes, in both simulators.
+     - make g16-bench (periods printed in every run); fault
+       g16_precision_1ps_bad fails in both simulators.
+   * - G2
+     - The bench's reset tests align pulses on the 7 : 6 repeat of clk_ctl
+       and clk_nand every 9.996 ns with a 2 ps match, and ECO 1's pin phases
+       place edges 22 ps before a clk_ctl edge at 1,250 ps.
+     - serious
+     - Every period, ratio and phase of the bench and its ECO patches is
+       derived again in one patch of the grade (Mistigris-NBR 1.6 GHz grade:
+       testbench): the exact 833 : 625 repeat matched within 0.5 ps, new
+       pin phases with a clearance check on every pulse, the stray-word
+       reads at R15 and R16, ECO 2's aimed reads.
+     - Nine faults, one per changed check, each failing in both simulators
+       (make g16-bench-faults, 18 of 18).
+   * - G3
+     - Closed at 625 ps to about 0 slack, the released window of clk_ctl
+       against clk_core (40 ps late, 9 ps early) would shrink to nothing.
+     - serious
+     - The flow closes the four pair paths against the window as
+       inter-clock uncertainty (59, 47, 17 and 48 ps). The project's
+       clock-pair check holds every corner to the window.
+     - make g16-own-checks (clock pairs); the impossible window of
+       tests/cases/clock_pair_window_bad.rst fails all 12 rows.
+   * - G4
+     - The floorplan check holds utilization to 62% within 1%, which leaves
+       about 770 um2 for the grade's upsizing on the fixed outline.
+     - serious
+     - The grade's floorplan check holds the outline, pins and every other
+       rule and reports utilization without the 62% target. The grade
+       reports utilization and area growth by cause.
+     - make g16-check-floorplan; the grade's figures (Mistigris-NBR 1.6 GHz
+       grade, Figures).
+   * - GR1
+     - The plan said that values cross between clk_ctl and clk_core in
+       adjacent registers. The worst ctl-to-core path, ``u_regs.limit`` to
+       ``u_rx_buffer.below_limit``, carries the 8-bit compare inside the
+       crossing (-27.9 ps against the 40 ps bar on release 1.4's layout).
+     - serious
+     - The plan states it. The grade's flow closes the class against the
+       window's uncertainty, and the grade's layout meets the bar with
+       48.6 ps to spare (88.6 ps at SS), so the clk_core copy of
+       CREDIT_LIMIT stays the fallback.
+     - make g16-own-checks (clock pairs, 12 rows), run own-checks-g16-1.
+   * - GR2
+     - Release 1.4's own layout reads 8.5 ps of ctl-to-core hold at FF,
+       against the 9 ps early allowance that its integration notes state.
+     - serious
+     - Release 1.4's notes now allow 8 ps early. The grade allows 9 ps and
+       reads 17.8 ps. The 1.0 ps drop from release 1.3 is not traced.
+     - own-checks-eco2-1; signoff-1.4-1.
+   * - GR3
+     - The plan put nearly all 43 failing clk_core endpoints on the
+       ``below_limit`` compare, which has eight bits.
+     - minor
+     - The class is given by register group from the report (41 in the
+       receive buffer's read side).
+     - run g16-plan-1.
+   * - GR4
+     - The plan's timer reads release 1.4's worst clk_core path at
+       +50.4 ps at 714 ps, where the sign-off reads +59.6 ps, on paths within
+       one clock only.
+     - minor
+     - Stated in the plan as untraced. The grade's figures are the
+       sign-off's.
+     - None; open.
+   * - GR5
+     - The LINK_STATUS reference's 0.5 ps tie allowance equals the grade's
+       smallest clk_hrx to clk_ctl step, so one synchronized edge per drop
+       goes unjudged for four start offsets in 1,000.
+     - minor
+     - Listed in the bench's gaps. No false failure results.
+     - None; open.
+   * - GR6
+     - A short rst_nand_n pulse can be placed at 1.650 ns, below one
+       clk_nand cycle.
+     - minor
+     - Listed in the bench's gaps. The placement should redraw below the
+       pin's period.
+     - None; open.
+   * - GR7
+     - The bench note gave R15 as an interface value of the grade.
+     - minor
+     - R15 is the bench's placement; the interface's read table stands.
+     - The bench note.
+   * - GR8
+     - The bench note said that no case was dropped, while the F2-sample
+       watched round, the R13 and R14 reads and the aimed reads' clearance
+       are lost or narrowed.
+     - minor
+     - Stated as gaps in the bench note.
+     - None; open.
+   * - GR9
+     - Figures in the grade's documents had no run record.
+     - minor
+     - Each figure names its run, and the records are in ``runs/``.
+     - runs/README.rst.
+   * - GR10
+     - The area section promised figures that it did not give.
+     - minor
+     - The figures table gives utilization and cell area by cause.
+     - run signoff-g16-1.
+   * - GR11
+     - The grade's four-state reset check still ran clk_core at 714 ps.
+     - minor
+     - The check takes clk_core's period from the design file (312.5 ps
+       half period at 100 fs).
+     - make g16-own-checks (reset).
+   * - GR12
+     - Wording: the pair uncertainties read as added to the clock's own,
+       and ``s_axi_wvalid`` was called the write strobe.
+     - minor
+     - Reworded.
+     - The plan.
