@@ -194,3 +194,84 @@ utilization, which was a starting point and not a bound on the grade. The
 grade meets the period by synthesis and repair at the new clocks (cell
 choice and threshold swaps) and reports its utilization and where the area
 went, in the figures below.
+
+Layout
+------
+
+The grade's layout is the 1.4 GHz grade's flow at the new clocks, with the
+same floorplan, power grid, scan order, tree settings and ECO rounds (run
+g16-1). Synthesis and placement repair met the period with the RTL of
+release 1.4, so no RTL change was made: no report gave a reason for one.
+Placed timing at SS with scan flops, clock gates, the derates and the
+uncertainty ended at +15 ps after repair, and the routed layout at +24.4 ps
+in the flow's own timer. The first attempt met every target, so no second
+was needed.
+
+Figures
+-------
+
+Release 1.4 (run signoff-1.4-1 and its own checks, own-checks-eco2-1)
+against the grade (run signoff-g16-1 and its own checks, own-checks-g16-1).
+Slack is the sign-off's, with 5% derates, uncertainty and extracted wires.
+
+==================================  =======================  =======================
+Figure                              Release 1.4, 1.4 GHz     Release 2.0, 1.6 GHz
+==================================  =======================  =======================
+Setup, func, SS / TT / FF           +59.6 / +254.2 / +280.4  +25.4 / +156.5 / +225.1
+Setup, shift, SS / TT / FF          +4,202.6 / +4,310.0 /    +4,194.1 / +4,321.5 /
+                                    +4,370.9                 +4,393.5
+Hold, func, SS / TT / FF            +13.7 / +13.3 / +8.1     +25.7 / +16.3 / +7.8
+Hold, shift, SS / TT / FF           +13.7 / +13.3 / +8.0     +25.7 / +15.2 / +7.8
+Worst setup path, clk_core (1)      +50.4, ``u_rx_buffer``   +29.5, port 0 read FIFO
+                                    credit compare           pointer to readback data
+Worst setup path, clk_ctl (1)       +132.6, dispatch done    +24.8, ``s_axi_arvalid``
+                                    to TIMING register       to ``read_word``
+Worst setup path, clk_hrx (1)       +93.9, CRC state         +117.3, CRC final
+Worst setup path, clk_htx (1)       +91.1, CRC state         +107.1, CRC state
+Worst setup path, clk_nand (1)      +392.8, PHY state        +371.4, PHY state
+Clock pair, late / early allowed    41.1 / 8.5 ps            49.4 / 17.8 ps
+(window stated)                     (40 / 8 ps)              (40 / 9 ps)
+Synthesized cells                   86,398                   86,889
+Placed cells                        103,850 (1,989 spares)   101,871
+Standard-cell area                  18,281 um2               18,066 um2
+Utilization                         64.06%                   63.78%
+Hold cells, share of cell area      4,968, 1.86%             5,036, 1.98%
+SLVT share of cells                 3.41%                    5.0%
+Leakage (TT)                        2.937 mW                 2.967 mW
+Power at the workload (TT)          209.9 mW                 222.0 mW
+Static IR drop, worst rail          1.09%                    1.37%
+Insertion, worst tree (SS)          348.6 ps (clk_htx)       337.5 ps (clk_core)
+Skew, worst tree (SS)               44.0 ps (clk_core)       42.2 ps (clk_core)
+SRAM clock advance                  18.0 ps                  19.0 ps
+Wire length                         1,004,119 um             990,507 um
+DRC markers outside stock rules     0                        0
+ACK turnaround                      8.86 ns                  8.93 ns
+Whole sign-off run                  2,819 s                  2,280 s
+==================================  =======================  =======================
+
+(1) The project's timer session at SS (scripts/worst_by_clock.tcl), which
+reads clk_core paths differently from the sign-off (review row GR4).
+
+Where the area went, stage by stage, for the 1.4 GHz grade's flow on
+release 1.1's RTL (``build/nbr``) and for the grade:
+
+============================  ==============  ==============
+Stage (cell area, um2)        1.4 GHz flow    Grade
+============================  ==============  ==============
+Synthesis                     14,463          14,512
+Scan flops swapped            16,691          16,740
+Placement, taps and repair    17,703          17,738
+Clock trees                   18,117          18,115
+Routing repair                18,156          18,148
+ECO rounds (hold)             18,345          18,365
+============================  ==============  ==============
+
+The grade's cell area grew by 20 um2 (0.1%) over the 1.4 GHz flow's. About
+49 um2 of it is the logic of the two functional changes and the scanned
+link-lost flop, already present after synthesis, and the rest is the ECO
+rounds' hold cells (68 more). The period was met by threshold choice, not
+by size: in the final layouts the SLVT share rose from 3.5% to 5.0% of
+cells and the LVT share from 2.6% to 4.8%, which cost 1% of leakage. The 5.7% more power at
+the workload is the faster clock, mostly in the SRAMs' and registers'
+internal power. Utilization is 63.78% against release 1.4's 64.06%, which
+included 227 um2 of spare cells.
