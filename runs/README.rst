@@ -80,6 +80,13 @@ the records (``.rst``) say what each decisive run showed.
    ci-eco2-2, "CI rehearsal on a clean clone with an empty HOME: 17 passed, 0 failed, 60 min", 0269935, , , , , , , ci-eco2-2.txt
    eco2-drc-2, "DRC seeds 12 and 13 on release 1.4, clean; 438 of 840 windows and 20 of 20 touched windows drawn", "0269935 (working build, views equal to release 1.4's)", , , , , 0 (deck), , eco2-drc-2.txt
    ci-eco2-3, "CI rehearsal on a clean clone with an empty HOME: 17 passed, 0 failed, 63 min", 080ef05, , , , , , , ci-eco2-3.txt
+   g16-plan-1, "release 1.4's routed layout timed at the 1.6 GHz grade's clocks, by class", "f1c5faf (release 1.4's working build)", -35.6 (core); ctl-to-core -27.9 against a 40 ps bar, , , , , , g16-plan-1.txt
+   g16-1, "the 1.6 GHz grade's first layout, synthesis to GDS", f6cdacf, +24.4 (flow), 0, +7.9 (FF), "76 tracks on 75 edges, none short", 0, "18,365", g16-1.rst
+   g16-slack-1, "sign-off timing checks on g16-1, all pass", f6cdacf, +25.4, 0, "+7.8 (FF)", , , , g16-slack-1.txt
+   views-load-g16-1, "the grade's views loaded in a test die, 72 of 72", f6cdacf, , , , , , , views-load-g16-1.rst
+   signoff-1.4-1, "make signoff-1.4 on a clean clone: 1.1 to 1.3 exact, 1.4 passes 30 checks, fails the lock (file added later)", 37076af, +59.6, 0, +8.0 (FF), , 0 (deck), "18,281", signoff-1.4-1.txt
+   signoff-g16-1, "make signoff (1.6 GHz grade) on a clean clone, SIGNOFF PASS, 29 checks, --record", da5772f, +25.4, 0, "+7.8 (FF)", , 0 (deck), "18,066 (sign-off's measure)", signoff-g16-1.txt
+   own-checks-g16-1, "the grade's own checks and floorplan rules, all pass", da5772f, , , , , , , own-checks-g16-1.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

@@ -17,22 +17,65 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block is signed off and released. The current release is 1.4: release
-1.3's routed layout with ECO 2, which makes bit 1 of LINK_STATUS a sticky
-link-lost bit from seven spare cells, in V1 and M2 to M7 alone, with no
-cell added, removed or moved (`doc/eco2.rst`). Release 1.3 is release 1.2's
-routed layout with 1,989 spare cells in 99 clusters, tied off and ready for
-a later change in metal and vias alone, and nothing else changed in
-function, cells or clock trees (`doc/spares.rst`). Release 1.2 is release
-1.1's layout with ECO 1, a functional change that makes a counter read
-across a link reset return only the count before the clear, 0 or the count
-since (`doc/eco.rst`). `make signoff` from a clean checkout signs off
-release 1.4 and checks that releases 1.1, 1.2 and 1.3 rebuild byte for
-byte; the runs are listed under Releases below. The RTL of `rtl/` is frozen
-at release 1.1; ECO 1 and ECO 2 live in `eco/` as patches and layout edits,
-and the spare cells in `spares/` as tables and a layout edit.
+The block comes in two grades. The 1.6 GHz grade, release 2.0, is the
+current one: release 1.4's function closed with clk_core at 625 ps and
+clk_ctl at 1,250 ps on the same outline, pins and pin order, a new layout
+from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff` from
+a clean checkout signs it off. The 1.4 GHz grade, releases 1.0 to 1.4,
+stays buildable and signed off as released, through `make signoff-1.4`.
 
-## Targets and results
+Release 1.4 is release 1.3's routed layout with ECO 2, which makes bit 1 of
+LINK_STATUS a sticky link-lost bit from seven spare cells, in V1 and M2 to
+M7 alone, with no cell added, removed or moved (`doc/eco2.rst`). Release 1.3
+is release 1.2's routed layout with 1,989 spare cells in 99 clusters, tied
+off and ready for a later change in metal and vias alone, and nothing else
+changed in function, cells or clock trees (`doc/spares.rst`). Release 1.2 is
+release 1.1's layout with ECO 1, a functional change that makes a counter
+read across a link reset return only the count before the clear, 0 or the
+count since (`doc/eco.rst`). `make signoff-1.4` signs off release 1.4 and
+checks that releases 1.1, 1.2 and 1.3 rebuild byte for byte; the runs are
+listed under Releases below. The RTL of `rtl/` is frozen at release 1.1;
+ECO 1 and ECO 2 live in `eco/` as patches and layout edits, the spare cells
+in `spares/` as tables and a layout edit, and the 1.6 GHz grade in `grade/`
+(the sources copy with both ECOs' patches and the grade's bench patch),
+`constraints/nbr_1g6_*.sdc`, `flow/nbr_1g6/` and `signoff/nbr_1g6.toml`.
+
+## The 1.6 GHz grade (release 2.0)
+
+Figures are from the clean-checkout run signoff-g16-1 and its own checks
+(own-checks-g16-1), with the record g16-1. Setup is at SS with 5% OCV and
+uncertainty, hold at each corner, in both modes, with extracted parasitics.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock | 1.6 GHz (625 ps), clk_ctl 1,250 ps | met, setup slack +25.4 ps at SS (func) | signoff-g16-1, slack |
+| Hold, SS / TT / FF, both modes | not negative | +25.7 / +15.2 / +7.8 ps (worst of the two modes) | signoff-g16-1, slack |
+| Port budgets: host link, die ports, AXI4-Lite | 400, 750, 785 ps in and out | met | signoff-g16-1, slack and sdc |
+| clk_ctl against clk_core at the pins | 40 ps late, 9 ps early | met: ctl-to-core setup 88.6 ps at SS, core-to-ctl hold 49.4 ps and ctl-to-core hold 17.8 ps at FF | own-checks-g16-1, clock pairs |
+| Hold buffers and delay cells | at most 6% of cell area | 1.98% (5,036 cells, 357.5 um2) | own-checks-g16-1, hold account |
+| Insertion delay | at most 380 ps | 337.5 ps (clk_core, SS) | own-checks-g16-1, clock trees |
+| Skew within each tree, and clk_core with clk_ctl | at most 60 ps | 42.2 ps (clk_core, SS); 47.3 ps together at FF | own-checks-g16-1, clock trees |
+| SRAM clock advance | at most 20 ps | 19.0 ps (SS) | own-checks-g16-1, clock trees |
+| SLVT share | at most 28% of cells | 4.99% | own-checks-g16-1, SLVT share |
+| Static IR drop | at most 3% per rail | 1.37% (estimate: typical SRAM view, 4 mW an SRAM) | signoff-g16-1, ir |
+| ACK turnaround | at most 16 ns | 8.93 ns | signoff-g16-1, bench |
+| Link words with 7+ ports busy, RX and TX; port words | 100% | 100%, 100%; 100% | signoff-g16-1, bench |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (release 1.4's outline) | signoff-g16-1, goals |
+| Utilization | reported, not bound | 63.78% (release 1.4: 64.06%) | signoff-g16-1, placement |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-g16-1 |
+| Coverage, mutants | 90%; 85% and 70% | 99.71% lines, 98.88% branches; 90.0% and 100% | signoff-g16-1 |
+| Leakage and power at the workload | none | 2.967 mW leakage, 222.0 mW in all | signoff-g16-1, power |
+
+The first attempt met every target with release 1.4's RTL: the 1.4 GHz
+flow at the new constraints, with the clock-pair window carried as
+inter-clock uncertainty in the flow's constraints, chose faster thresholds
+(SLVT 3.5% to 5.0%) and grew cell area by 0.1%. The figures before and
+after, the plan with release 1.4's paths at the new clocks by class, and
+the crossing bounds are in `doc/grade_1g6.rst`; the bench's new periods and
+phases are derived in `doc/grade_1g6_bench.rst`; what the chip must know is
+in `doc/integration_1g6.rst`.
+
+## Targets and results of the 1.4 GHz grade
 
 Figures are those of release 1.4, from the clean-checkout run of the ECO 2
 configuration, signoff-eco2-1, and its own checks (own-checks-eco2-1,
@@ -94,9 +137,45 @@ clean checkout with the release bars (releases 1.0 and 1.1), and ECO 1 on
 release 1.1's layout with its plan, review rows E1 to E7, bench, sign-off and
 release bars (release 1.2), and the spare cells on release 1.2's layout with
 their plan, review rows SC1 to SC6, own check, sign-off and release bars
-(release 1.3).
+(release 1.3), and the 1.6 GHz grade with its plan, review rows G1 to G4
+and GR1 to GR12, bench patch and its nine faults, layout, views and load
+test, own checks and the sign-off from a clean checkout (release 2.0).
 
-Open:
+Open in the 1.6 GHz grade:
+
+- The bench sees less at the new ratios than release 1.4's bench does, and
+  each gap is listed in `doc/grade_1g6_bench.rst` (Gaps): the release side
+  of the counter read table cannot be observed, the R13 and R14 reads and
+  ECO 1's F2-sample watched rounds happen only by chance, each run sees
+  four clk_hrx phases against clk_ctl, the aimed LINK_STATUS reads keep as
+  little as 0.5 ps from a clk_ctl edge for some phases, the LINK_STATUS
+  reference's 0.5 ps tie allowance leaves one edge per drop unjudged for
+  four start offsets in 1,000 (review row GR5), and a short rst_nand_n
+  pulse can be placed 16 ps shorter than one clk_nand cycle (row GR6).
+- ECO 2's new bench cases have still run on netlists in zero delay only.
+- Mutants 15, 25 and 31 survive on the grade's sources as on release 1.4's
+  (27 of 30 against a bar of 26).
+- The project's timer reads paths within one clock 4 to 9 ps differently
+  from the sign-off (review row GR4); the grade's figures are the
+  sign-off's, and the cause is not traced.
+- The DRC deck has run on 429 of 840 windows of the grade's layout with
+  six further draws (seeds 1 to 6, `make g16-drc-draws`, run g16-drc-1),
+  all clean, plus the sign-off's own draw in signoff-g16-1.
+- The link reset pins' windows against clk_ctl moved with the new layout
+  (rst_nand_n by up to 170 ps), and the chip's scan patterns must be
+  generated for the grade's chains.
+- The ctl-to-core paths carry the CREDIT_LIMIT compare inside the crossing.
+  The grade meets the window with 48.6 ps to spare, so the clk_core copy of
+  the limits (review row GR1) was not made.
+
+Open in the 1.4 GHz grade:
+
+- Release 1.4 allows clk_ctl 8 ps early, not the 9 ps stated since release
+  1.1: its layout reads 8.5 ps of ctl-to-core hold at FF (review row GR2);
+  the 1.0 ps drop from release 1.3 is not traced.
+- The record run of `make signoff-1.4` (signoff-1.4-1) rebuilt releases 1.1
+  to 1.3 exactly and passed every check of release 1.4 but the lock, because
+  its commit predated the grade's locked limits file.
 
 - Mutants survive in the whole draw: 15 and 31 (argued in run mutants-4),
   and on release 1.4's sources also 25, which neither release 1.3's bench
@@ -271,7 +350,13 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make views` | the hand-off views in `build/nbr/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, both modes' stand-alone SDC, black box, GDS, pin order and clock arrivals |
 | `make views-copy`, `make views-doc` | the text views into the committed `views/`, and their tables into the integration notes |
 | `make views-load` | the views loaded in a test die and timed against the block's own timing |
-| `make signoff` | from a clean build, the whole flow, ECO 1, the spare cells and ECO 2, the checks that releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's views and their comparison with 1.3's, `signoff run signoff/nbr_eco2.toml`, the own checks on the ECO 2 layout, the spare check with the used spares and the mask list |
+| `make signoff` | the 1.6 GHz grade from a clean build: its flow, views, `signoff run signoff/nbr_1g6.toml`, its own checks and floorplan rules |
+| `make g16-STAGE` | the flow's target STAGE (`place`, `finish`, `views`, `equiv`, `early`, `flow-ci` and the rest) on the 1.6 GHz grade, in `build/g16` |
+| `make g16-own-checks`, `make g16-check-floorplan` | the grade's own checks (the clock-pair window, the grade's reset windows at 1,250 ps, the scan shift with the link-lost flop followed, the reset check on the grade's sources) and its floorplan rules with utilization reported only, each with its failing cases |
+| `make g16-views-copy`, `make g16-views-load` | the grade's views and their text copies in `views/nbr_1g6`, and their load test |
+| `make g16-bench`, `make g16-bench-faults`, `make g16-bench-eco-cases` | the grade's bench in both simulators, its nine faults, and ECO 1's and ECO 2's own cases at the grade's periods |
+| `make g16-drc-draws`, `make g16-drc-windows` | further draws of the sign-off's DRC on the grade's layout, and the windows that they cover |
+| `make signoff-1.4` | the 1.4 GHz grade from a clean build: the whole flow, ECO 1, the spare cells and ECO 2, the checks that releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's views and their comparison with 1.3's, `signoff run signoff/nbr_eco2.toml`, the own checks on the ECO 2 layout, the spare check with the used spares and the mask list |
 | `make eco2` | ECO 2: the patched copy of the sources and its synthesis, the metal-only edit on release 1.3's database, fill, GDS and picture, in `build/eco2` |
 | `make eco2-views`, `make eco2-views-same`, `make eco2-views-copy`, `make eco2-spare-view` | release 1.4's views, their comparison with 1.3's, their text copies in `views/eco2`, and the spare view without the used spares |
 | `make eco2-own-checks`, `make eco2-equiv`, `make eco2-paths` | the own checks and the spare check on the ECO 2 layout, its equivalence to the patched RTL (the checker's copy of the netlist names the link-lost register's spare flop as synthesis names the register; see `tools/`), and the new paths and the clock leaf on releases 1.3 and 1.4 |
@@ -314,6 +399,9 @@ CI is `bash .ci/run`; on a clean clone of 0269935 with an empty HOME it passed a
   them.
 - `doc/eco2.rst`: ECO 2, the link-lost bit made from spare cells in metal
   alone on release 1.3's layout, which makes up release 1.4.
+- `doc/grade_1g6.rst`, `doc/grade_1g6_bench.rst`, `doc/integration_1g6.rst`:
+  the 1.6 GHz grade (release 2.0), its bench derivations and its
+  integration notes.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
 
