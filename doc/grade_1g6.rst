@@ -198,6 +198,9 @@ went, in the figures below.
 Layout
 ------
 
+.. image:: layout_1g6.png
+   :alt: Routed layout of the 1.6 GHz grade
+
 The grade's layout is the 1.4 GHz grade's flow at the new clocks, with the
 same floorplan, power grid, scan order, tree settings and ECO rounds (run
 g16-1). Synthesis and placement repair met the period with the RTL of

@@ -94,3 +94,11 @@ g16-drc-draws:
 g16-drc-windows:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --def $(G16)/final.def $(DIE_W) $(DIE_H) build/signoff-g16 \
 	  $(wildcard build/g16-drc-*/)
+
+# The grade's routed layout for the documents, cut down to 1000 pixels and
+# 64 colours.
+doc/layout_1g6.png: $(G16)/final.gds
+	/usr/bin/convert $(G16)/reports/layout.png -resize 1000x -colors 64 $@
+
+.PHONY: g16-layout-image
+g16-layout-image: doc/layout_1g6.png

@@ -42,6 +42,11 @@ in `spares/` as tables and a layout edit, and the 1.6 GHz grade in `grade/`
 
 ## The 1.6 GHz grade (release 2.0)
 
+![Routed layout of the 1.6 GHz grade](doc/layout_1g6.png)
+
+The layout of the clean-checkout run signoff-g16-1 (`make g16-layout-image`):
+the floorplan is the 1.4 GHz grade's, every cell placed and routed anew.
+
 Figures are from the clean-checkout run signoff-g16-1 and its own checks
 (own-checks-g16-1), with the record g16-1. Setup is at SS with 5% OCV and
 uncertainty, hold at each corner, in both modes, with extracted parasitics.
