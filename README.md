@@ -6,11 +6,11 @@ SerDes PCS as 128-bit words at 1.0 GHz each way, and eight flash PHY ports of
 32 bits at 600 MHz, each serving two NAND dies. Inside it are the link layer
 (deframer with CRC-32 and sequence check, framer with a replay buffer of four
 SRAMs), a receive buffer of two SRAMs with per-port credits, a dispatch stage
-on the 1.4 GHz core clock, eight port engines with two staging SRAMs each, and
+on the core clock (1.4 GHz, or 1.6 GHz in the faster grade), eight port engines with two staging SRAMs each, and
 an AXI4-Lite register block. It is one flat level, `nbr`, on ASAP7: 86,343
 synthesized cells and 22 SRAMs.
 
-![Routed layout](doc/layout.png)
+![Routed layout of the 1.4 GHz grade](doc/layout.png)
 
 The die is 559.8 x 143.4 um (core 555.5 x 139.1 um, 62.0% utilized at the
 floorplan as the plan defines it). The six link SRAMs stand at the west end,
