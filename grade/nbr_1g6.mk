@@ -80,7 +80,7 @@ g16-views-copy:
 # DRC DRAWS
 # Further draws of the sign-off's DRC on the grade's layout, each in a folder
 # of its own, and the windows that they and the sign-off's own draw cover.
-G16_DRC_SEEDS ?= 1 2 3 4 5 6
+G16_DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 
 .PHONY: g16-drc-draws g16-drc-windows
 

@@ -163,9 +163,11 @@ Open in the 1.6 GHz grade:
 - The project's timer reads paths within one clock 4 to 9 ps differently
   from the sign-off (review row GR4); the grade's figures are the
   sign-off's, and the cause is not traced.
-- The DRC deck has run on 429 of 840 windows of the grade's layout with
-  six further draws (seeds 1 to 6, `make g16-drc-draws`, run g16-drc-1),
-  all clean, plus the sign-off's own draw in signoff-g16-1.
+- The DRC deck has run on 510 of the 840 windows of the grade's layout, all
+  clean: the sign-off's own draw in signoff-g16-1 and ten further draws
+  (seeds 1 to 10, `make g16-drc-draws`, run g16-drc-1). 330 windows have
+  not had the deck, 169 of them mostly under SRAMs and 117 with less than
+  a fifth of their area under SRAMs.
 - The link reset pins' windows against clk_ctl moved with the new layout
   (rst_nand_n by up to 170 ps), and the chip's scan patterns must be
   generated for the grade's chains.
