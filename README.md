@@ -388,7 +388,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 Every stage stores a database in `build/nbr` and is redone only when the
 content of its inputs changes. The flow repeats exactly at its pinned thread
 counts, so a clean build rebuilds the committed views. The test command for
-CI is `bash .ci/run`; on a clean clone of 0269935 with an empty HOME it passed all 17 steps in 60 minutes (run ci-eco2-2). The tools are named, and their own options kept, in
+CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off. On a clean clone of 07840ec with an empty HOME it passed all 23 steps in 79 minutes, with another sign-off running beside it (run ci-g16-1); before the grade's steps it took 60 minutes (run ci-eco2-2). The tools are named, and their own options kept, in
 `tools/` only.
 
 ## Documents
