@@ -278,3 +278,15 @@ cells and the LVT share from 2.6% to 4.8%, which cost 1% of leakage. The 5.7% mo
 the workload is the faster clock, mostly in the SRAMs' and registers'
 internal power. Utilization is 63.78% against release 1.4's 64.06%, which
 included 227 um2 of spare cells.
+
+Sign-off and release
+--------------------
+
+``make signoff`` from a clean clone of da5772f with an empty build gave
+SIGNOFF PASS with 29 checks, and every own check passed, in 58 minutes
+(runs signoff-g16-1 and own-checks-g16-1). The flow rebuilt the same final
+DEF as the working build. The release bars then passed on the same build
+with the run's records committed (run release-6: SIGNOFF PASS, 30 checks,
+record 21 of 21), so e1853e1 is release 2.0. CI runs the grade's function
+checks, bench faults, flow through detailed routing, equivalence, floorplan
+rules and early sign-off (run ci-g16-1).

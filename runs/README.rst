@@ -89,6 +89,7 @@ the records (``.rst``) say what each decisive run showed.
    own-checks-g16-1, "the grade's own checks and floorplan rules, all pass", da5772f, , , , , , , own-checks-g16-1.txt
    g16-drc-1, "DRC seeds 1 to 10 on the grade's layout, clean; with the sign-off's draw 510 of 840 windows", f6cdacf (working build equal to signoff-g16-1's), , , , , 0 (deck), , g16-drc-1.txt
    ci-g16-1, "CI rehearsal with the 1.6 GHz grade on a clean clone with an empty HOME: 23 passed, 0 failed, 79 min", 07840ec, , , , , , , ci-g16-1.txt
+   release-6, "release bars of release 2.0 on the build of signoff-g16-1, SIGNOFF PASS, 30 checks, record 21 of 21", "e1853e1 (sources of da5772f)", +25.4, 0, "+7.8 (FF)", , 0 (deck), , release-6.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

@@ -21,7 +21,9 @@ The block comes in two grades. The 1.6 GHz grade, release 2.0, is the
 current one: release 1.4's function closed with clk_core at 625 ps and
 clk_ctl at 1,250 ps on the same outline, pins and pin order, a new layout
 from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff` from
-a clean checkout signs it off. The 1.4 GHz grade, releases 1.0 to 1.4,
+a clean checkout signs it off (run signoff-g16-1, SIGNOFF PASS), and the
+release bars passed on the same build (run release-6), so e1853e1 is
+release 2.0. The 1.4 GHz grade, releases 1.0 to 1.4,
 stays buildable and signed off as released, through `make signoff-1.4`.
 
 Release 1.4 is release 1.3's routed layout with ECO 2, which makes bit 1 of
@@ -277,13 +279,23 @@ Open in the 1.4 GHz grade:
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
+| 2.0 (1.6 GHz grade) | e1853e1 (sources of da5772f) | signoff-g16-1, SIGNOFF PASS | release-6, SIGNOFF PASS | +7.8 ps | release 1.4's function at 1.6 GHz, new layout, link-lost flop scanned |
 | 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, SIGNOFF PASS | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
 | 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
 | 1.2 | 09900a0 (sources of a57162a) | signoff-7 (1.1 rebuilt) and signoff-eco1-1 (ECO 1), SIGNOFF PASS | release-3 (ECO 1), SIGNOFF PASS | +8.1 ps | ECO 1: counter reads across a link reset |
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
 | 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
 
-The chip should take release 1.4. Against 1.3 it adds the link-lost bit
+A chip built for the 1.6 GHz clock takes release 2.0, which has release
+1.4's function, outline, pins, pin order, LEF and black box, and its own
+Liberty views, SDC, arrival tables, netlist, DEF, SPEF and GDS
+(`views/nbr_1g6` and `build/g16/views`, `make g16-views-copy`). Its link
+reset windows and scan chains are its own, and the link-lost register is
+scanned (`doc/integration_1g6.rst`). To rebuild it, check out e1853e1,
+point `build` at an empty folder and run `make signoff`: 58 minutes here
+(run signoff-g16-1), of which the one whole sign-off took 38 minutes.
+
+For the 1.4 GHz clock the chip should take release 1.4. Against 1.3 it adds the link-lost bit
 in LINK_STATUS (bit 1; releases 1.3 and earlier read 0 there), made from
 seven spare cells in V1 and M2 to M7 alone: the masks of those 12 layers
 change and no other (`make mask-list`). The chip reloads the netlist, DEF,
@@ -315,11 +327,12 @@ The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
-| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 1.4: `views/eco2/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make eco2-views-copy`; `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
-| GDS, final netlist, SPEF (one for all corners) | `build/eco2/views/` (1.4), `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make eco2-views`, `make spares-views`, `make eco1-views`, `make views` |
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 2.0: `views/nbr_1g6/`; release 1.4: `views/eco2/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make g16-views-copy`; `make eco2-views-copy`; `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/g16/views/` (2.0), `build/eco2/views/` (1.4), `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make g16-views`, `make eco2-views`, `make spares-views`, `make eco1-views`, `make views` |
 
-To rebuild them, check out the release commit, point `build` at an empty
-folder and run `make signoff`. From a clean checkout of 5c40ee0 it took
+To rebuild releases 1.0 to 1.4, check out the release commit, point
+`build` at an empty folder and run `make signoff` (from 37076af on, `make
+signoff-1.4`). From a clean checkout of 5c40ee0 it took
 2 h 51 min (10,261 s) here (run signoff-eco2-1: 15 cores, 47 GB, eight
 threads), with the CI rehearsal and three DRC draws running beside it for
 most of that time; the one whole sign-off took 84 minutes (5,057 s) of it.
