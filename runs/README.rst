@@ -84,6 +84,7 @@ the records (``.rst``) say what each decisive run showed.
    g16-1, "the 1.6 GHz grade's first layout, synthesis to GDS", f6cdacf, +24.4 (flow), 0, +7.9 (FF), "76 tracks on 75 edges, none short", 0, "18,365", g16-1.rst
    g16-slack-1, "sign-off timing checks on g16-1, all pass", f6cdacf, +25.4, 0, "+7.8 (FF)", , , , g16-slack-1.txt
    views-load-g16-1, "the grade's views loaded in a test die, 72 of 72", f6cdacf, , , , , , , views-load-g16-1.rst
+   g16-bench-1, "the grade's bench: 12 of 12 runs in both simulators, sign-off bench 19 of 19, 18 of 18 fault runs caught, ECO cases", a1f9fa7, , , , , , , g16-bench-1.txt
    signoff-1.4-1, "make signoff-1.4 on a clean clone: 1.1 to 1.3 exact, 1.4 passes 30 checks, fails the lock (file added later)", 37076af, +59.6, 0, +8.0 (FF), , 0 (deck), "18,281", signoff-1.4-1.txt
    signoff-g16-1, "make signoff (1.6 GHz grade) on a clean clone, SIGNOFF PASS, 29 checks, --record", da5772f, +25.4, 0, "+7.8 (FF)", , 0 (deck), "18,066 (sign-off's measure)", signoff-g16-1.txt
    own-checks-g16-1, "the grade's own checks and floorplan rules, all pass", da5772f, , , , , , , own-checks-g16-1.txt
