@@ -91,6 +91,7 @@ the records (``.rst``) say what each decisive run showed.
    g16-drc-1, "DRC seeds 1 to 10 on the grade's layout, clean; with the sign-off's draw 510 of 840 windows", f6cdacf (working build equal to signoff-g16-1's), , , , , 0 (deck), , g16-drc-1.txt
    ci-g16-1, "CI rehearsal with the 1.6 GHz grade on a clean clone with an empty HOME: 23 passed, 0 failed, 79 min", 07840ec, , , , , , , ci-g16-1.txt
    release-6, "release bars of release 2.0 on the build of signoff-g16-1, SIGNOFF PASS, 30 checks, record 21 of 21", "e1853e1 (sources of da5772f)", +25.4, 0, "+7.8 (FF)", , 0 (deck), , release-6.txt
+   signoff-1.4-2, "make signoff-1.4 on a clean clone: 1.1 to 1.3 exact, release 1.4 SIGNOFF PASS, 31 checks, own checks pass", 90de4c7, +59.6, 0, +8.0 (FF), , 0 (deck), "18,281", signoff-1.4-2.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

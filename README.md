@@ -24,7 +24,10 @@ from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff` from
 a clean checkout signs it off (run signoff-g16-1, SIGNOFF PASS), and the
 release bars passed on the same build (run release-6), so e1853e1 is
 release 2.0. The 1.4 GHz grade, releases 1.0 to 1.4,
-stays buildable and signed off as released, through `make signoff-1.4`.
+stays buildable and signed off as released, through `make signoff-1.4`:
+on a clean clone of 90de4c7 it rebuilt releases 1.1 to 1.3 byte for byte
+and gave SIGNOFF PASS for release 1.4 with 31 checks and every own check
+passing, in 74 minutes (run signoff-1.4-2).
 
 Release 1.4 is release 1.3's routed layout with ECO 2, which makes bit 1 of
 LINK_STATUS a sticky link-lost bit from seven spare cells, in V1 and M2 to
@@ -182,9 +185,6 @@ Open in the 1.4 GHz grade:
 - Release 1.4 allows clk_ctl 8 ps early, not the 9 ps stated since release
   1.1: its layout reads 8.5 ps of ctl-to-core hold at FF (review row GR2);
   the 1.0 ps drop from release 1.3 is not traced.
-- The record run of `make signoff-1.4` (signoff-1.4-1) rebuilt releases 1.1
-  to 1.3 exactly and passed every check of release 1.4 but the lock, because
-  its commit predated the grade's locked limits file.
 
 - Mutants survive in the whole draw: 15 and 31 (argued in run mutants-4),
   and on release 1.4's sources also 25, which neither release 1.3's bench
