@@ -369,4 +369,5 @@ include eco/eco1.mk
 include spares/spares.mk
 include eco/eco2.mk
 include eco/eco2-masks.mk
+include eco/eco3.mk
 include grade/nbr_1g6.mk

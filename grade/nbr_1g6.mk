@@ -8,7 +8,7 @@
 # constraints (constraints/nbr_1g6_*.sdc) in a build folder of its own.
 G16          := build/g16
 G16_SRC      := $(G16)/src
-G16_PATCHES  := $(ECO_PATCHES) $(ECO2_PATCHES) $(wildcard grade/rtl.patch) $(wildcard grade/bench.patch)
+G16_PATCHES  := $(ECO_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(wildcard grade/rtl.patch) $(wildcard grade/bench.patch)
 G16_RTL       = $(addprefix $(G16_SRC)/,$(RTL_FILES))
 G16_FUNC_SDC := constraints/nbr_1g6_func.sdc
 G16_FLOW_SDC := constraints/nbr_1g6_flow.sdc $(G16_FUNC_SDC)
