@@ -282,18 +282,31 @@ views-load: $(VIEWS)/pin_order.txt | $(BUILD)/logs
 	exit $$status
 
 # SIGN-OFF
-# make signoff-1.4 signs off release 1.4 (ECO 2), the 1.4 GHz grade, and checks that
-# releases 1.1, 1.2 and 1.3 rebuilt byte for byte: the ECO build's views
+# make signoff-1.5 signs off release 1.5 (ECO 3), the 1.4 GHz grade, and
+# checks that releases 1.1 to 1.4 rebuilt byte for byte: the ECO build's views
 # first, since the sign-off holds the committed ones to them, then the whole
 # sign-off, the project's own checks on the layout, the spare check with the
-# spares that ECO 2 used and the mask list. make eco2-paths adds the report
-# of the new paths on both layouts. signoff-1.1,
-# signoff-1.2 and signoff-1.3 keep the earlier releases' sign-offs runnable.
-# Each step runs even when one before it fails, and the target fails if any
-# does. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# spares that ECO 2 and ECO 3 used, the mask list and the new bench cases on
+# release 1.4's RTL and on the patch. signoff-1.1 to signoff-1.4 keep the
+# earlier releases' sign-offs runnable. Each step runs even when one before it
+# fails, and the target fails if any does. SIGNOFF_FLAGS = --record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-2.0
+
+signoff-1.5: eco3-views eco3-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
+	@status=0; \
+	  $(MAKE) release-rebuild || status=1; \
+	  $(MAKE) eco1-rebuild || status=1; \
+	  $(MAKE) spares-rebuild || status=1; \
+	  $(MAKE) eco2-rebuild || status=1; \
+	  $(MAKE) eco3-views-same || status=1; \
+	  signoff run signoff/nbr_eco3.toml --out build/signoff-eco3 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco3-own-checks || status=1; \
+	  $(MAKE) eco3-mask-list || status=1; \
+	  $(MAKE) eco3-bench-release || status=1; \
+	  exit $$status
 
 signoff-1.4: eco2-views eco2-spare-view spares-views spare-view build/spares/ties.txt build/spares/clusters.txt
 	@status=0; \
