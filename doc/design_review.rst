@@ -277,8 +277,14 @@ Murphi runs pass under make model.
        reset arrived, so a write and a read were taken and then lost without
        a response.
      - serious
-     - The readies are closed from the moment the pin is asserted by the
-       reset synchronizer's early output, until the reset ends.
+     - The readies are gated by the synchronized clk_ctl reset, so every
+       AXI4-Lite output changes only at a clk_ctl edge and no transfer is
+       taken while the register logic is in reset. A transfer taken at or
+       before the edge at which that reset arrives, one to two cycles after
+       the pin falls, is in progress, and the interface specification
+       (Resets) states that it may be lost without a response. The pin's own
+       level is not used, because it would reach the outputs between clock
+       edges.
      - resets_ctl run.
    * - F1
      - The nand-to-core crossing was bounded by the source period, 1,666 ps,

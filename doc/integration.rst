@@ -110,7 +110,9 @@ as one cycle of its own clock. The block synchronizes the release itself.
 
 * Link group: rst_core_n, rst_hrx_n, rst_htx_n and rst_nand_n. Any one of
   them resets the whole link and data path and re-initializes the link.
-* Register group: rst_ctl_n alone, which resets the registers only.
+* Register group: rst_ctl_n alone, which resets the registers only. The
+  session number is kept there, so a link that is down sends no INIT during
+  a register reset (Mistigris-NBR interface, Link initialization).
 
 A link reset acts in all four link domains, and each needs its own clock to
 take and leave the reset. The chip must keep clk_core, clk_hrx, clk_htx and

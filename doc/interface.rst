@@ -111,11 +111,12 @@ Link initialization
 The link is down after every link reset (see `Resets`_).
 
 1. While the link is down, the bridge sends an INIT flit as soon as its
-   transmitter is out of reset and holds the new session number (about 20 ns
-   after the last link reset pin is released), and another one every 64
-   clk_htx cycles. INIT
-   carries ack = 10'h3FF, the current credit counts, and in its seq field the
-   session number (below).
+   transmitter is out of reset and holds the new session number, and another
+   one every 64 clk_htx cycles. The first comes about 25 ns after the later
+   of the last link reset pin's release and rst_ctl_n's release. The session
+   number is kept in the register group, so no INIT begins from about 10 ns
+   after rst_ctl_n is asserted until then. INIT carries ack = 10'h3FF, the
+   current credit counts, and in its seq field the session number (below).
 2. The host answers every INIT that it receives with an INIT of its own,
    which carries the same session number in its seq field. On
    each INIT that it receives, the host resets its link state: its next seq
@@ -137,15 +138,19 @@ reset would bring up the new link while the host counts sequence numbers from
 the old one.
 
 An INIT that the bridge receives while the link is up is dropped and counted
-in PROTOCOL_ERRORS. COMMAND and DATA flits received while the link is down are
-dropped and counted in PROTOCOL_ERRORS. The bridge sends no sequenced flit
-while the link is down.
+in PROTOCOL_ERRORS. COMMAND, DATA and STATUS flits and flits of an invalid
+type received while the link is down are dropped and counted in
+PROTOCOL_ERRORS. A CONTROL flit received while the link is down is dropped.
+Flits received while the link is down leave no ack, NAK, command, credit or
+replay behind, and no count other than those in CRC_ERRORS, FRAMING_ERRORS
+and PROTOCOL_ERRORS. The bridge sends no sequenced flit while the link is
+down.
 
 Receiving
 ~~~~~~~~~
 
-Each flit with a good CRC updates the bridge's view of the host's ack and nak,
-whatever its type and sequence. Then:
+Each flit with a good CRC received while the link is up updates the bridge's
+view of the host's ack and nak, whatever its type and sequence. Then:
 
 ====================================  ===========================================
 Flit (good CRC, link up)              Bridge's action
@@ -159,7 +164,8 @@ STATUS or an invalid type             dropped, counted in PROTOCOL_ERRORS
 
 "Behind" means within the 512 numbers below the expected seq, and "ahead"
 means within the 511 numbers above it. A flit with a bad CRC is dropped,
-counted in CRC_ERRORS and answered by a NAK. Its fields are not used.
+counted in CRC_ERRORS and answered by a NAK. Its fields are not used. While
+the link is down a bad CRC is counted and not answered.
 
 The bridge sends a NAK (a CONTROL flit with nak = 1 and ack = the last seq
 accepted; no other flit carries nak = 1) once for each error, unless one has been sent and no flit has been accepted
@@ -186,7 +192,8 @@ The bridge sends flits in this order of priority, each whole:
 3. a CONTROL flit with nak = 1, when one is due;
 4. a new DATA or STATUS flit from the port engines;
 5. a CONTROL flit, when the ack or a credit count to send has changed since
-   the last flit sent, or when 512 clk_htx cycles have passed without a flit.
+   the last flit sent, when a duplicate has arrived since then, or when 512
+   clk_htx cycles have passed without a flit.
 
 Every flit carries the current ack and credit counts in its header, so a host
 can take them from any flit with a good CRC.
@@ -195,11 +202,16 @@ The bridge keeps every sequenced flit that it has sent until the host's ack
 covers it. It holds at most 256 such flits. When 256 are held, it sends no new
 sequenced flit until an ack frees one. A NAK from the host (nak = 1 with ack =
 a) makes the bridge send again every held flit from a + 1 on, in order, after
-the flit in progress. The replay timer restarts whenever the host's ack moves
-or a replay starts, and runs out after 2048 clk_htx cycles with flits held;
-the bridge then sends every held flit again, oldest first. A replayed flit has
-its original seq, port, tag, index and payload, and the current ack, nak and
-credits, with a new CRC.
+the flit in progress.
+
+The replay timer counts clk_htx cycles in which flits are held, is at 0
+while none are, and restarts when a replay starts. The bridge frees held
+flits one per cycle as the host's ack arrives, and each step restarts the
+timer, so an ack that frees n flits restarts it up to n cycles, plus a few
+cycles of crossing, after it arrives. When the timer runs out after 2048
+cycles, the bridge sends every held flit again, oldest first. A replayed flit
+has its original seq, port, tag, index and payload, and the current ack, nak
+and credits, with a new CRC.
 
 Credits
 ~~~~~~~
@@ -225,8 +237,12 @@ it has sent that are still in the buffer or on their way to it.
 * A flit of port p that leaves the receive buffer for its port engine lowers
   U[p] by one, so C[p] rises again.
 * A write to CREDIT_LIMIT takes effect through the same rule. A raised limit
-  lets C[p] rise further. A lowered limit stops C[p] until enough of the port's
-  flits have left the buffer. Credits already sent are never taken back.
+  lets C[p] rise further while the sum of U[p] is below 128. A lowered limit
+  stops C[p] until enough of the port's flits have left the buffer. Credits
+  already sent are never taken back. They count in the sum of U[p] until the
+  host has spent them on flits to that port and those flits have left the
+  buffer, or until a link reset clears them, so a raised limit gives no
+  credit while the sum stays at 128.
 * The receive buffer holds 128 flits and the sum of U[p] never exceeds 128,
   so a host that keeps to its credits never finds the buffer full, even while
   limits change. A flit that finds no free place, from a host that broke its
@@ -240,7 +256,8 @@ Port engines take flits from the receive buffer in arrival order per port. A
 COMMAND leaves the buffer when its port has a free queue entry and, for a
 PROGRAM, a free 1 KB chunk in its program bank. A DATA flit leaves when its
 port can store it. A port that is slow to drain holds only its own share of
-the buffer, so it never stalls another port.
+the buffer, so while the limits are unchanged since the link initialization
+it never stalls another port.
 
 Commands, data and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,15 +331,17 @@ dpN_in_valid       in     1        dpN_in_data holds a read word
 dpN_rb_n           in     2        ready/busy of die 0 and die 1, low while busy
 =================  =====  =======  ===========================================
 
-Each output changes only on the rising edge of clk_nand. dpN_die is held from
-the first word of an operation until its last cycle of waiting.
+Each output changes only on the rising edge of clk_nand. A command word
+carries its code in [7:0] and 0 in [31:8]. During read requests dpN_out_type
+is idle and dpN_out_data is 0. dpN_die is held from the first word of an
+operation until the first word of the next, and a link reset sets it to 0.
 
 Operations
 ~~~~~~~~~~
 
 Words of one operation go out in consecutive cycles except where a gap is
 stated. t_adl, t_wb and the busy timeout are the port's TIMING fields, taken
-when the operation starts.
+when the operation sends its first word (see Port registers).
 
 ==========  =====================================================================
 Operation   Words at the port
@@ -341,9 +360,11 @@ unless the data has not yet reached the port; the sustained rate is one word
 per clk_nand cycle.
 
 The wait for ready ends in the first cycle in which dpN_rb_n of the selected
-die is 1, after the t_wb cycles. If busy_timeout is not 0 and the wait lasts
-busy_timeout x 256 cycles, the operation ends with TIMEOUT. A READ that times
-out sends no read requests and returns no DATA flits, only its STATUS.
+die is 1, after the t_wb cycles. If busy_timeout is not 0, the operation ends
+with TIMEOUT if dpN_rb_n of the selected die is 0 in every one of the first
+busy_timeout x 256 cycles of the wait, and the wait ends with the last of
+them. A READ that times out sends no read requests and returns no DATA
+flits, only its STATUS.
 
 Read requests: dpN_read is high for one cycle for each word wanted. The PHY
 returns the words in order on dpN_in_data with dpN_in_valid high, any number
@@ -355,8 +376,10 @@ about 12 / (6 + L) words per cycle. A word that arrives with no
 request outstanding is dropped. Read word j holds page bytes 4j to 4j+3, as
 for program data.
 
-The next operation of a port starts at least one idle cycle after the last
-one ends.
+A PROGRAM or an ERASE ends with its wait for ready. A READ ends when its
+256th read word has arrived, or at the end of its wait if it timed out. The
+next operation of a port starts at least one idle cycle after the last one
+ends.
 
 Registers
 ---------
@@ -389,14 +412,16 @@ The slave handles one write and one read at a time. A write is taken when both
 its address and its data have arrived, in either order; awready and wready
 stay low from then until its response has been accepted. A read is taken from
 arvalid, and arready stays low until its data has been accepted. Address bits
-[1:0] are ignored. wstrb applies per byte to RW fields.
+[1:0] are ignored. wstrb applies per byte to RW fields. Every AXI4-Lite output
+changes only at a rising edge of clk_ctl.
 
 A read and a write that are taken in the same cycle do not meet: the read
 returns the value from before the write. A write's effect is visible to every
 read taken after its response has been sent.
 
 A read of an address not in the map, or a write to it or to a read-only
-register, returns SLVERR and changes nothing; such a read returns 0.
+register, returns SLVERR and changes nothing; such a read returns 0. Bits
+that a table does not name read as 0, and writes to them are ignored.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -481,7 +506,8 @@ rst_nand_n  -650 to -100    -330 to 20
 Port registers
 ~~~~~~~~~~~~~~
 
-Port N uses offsets 0x0100 + 0x10 N to 0x010C + 0x10 N.
+Port N uses offsets 0x0100 + 0x10 N to 0x0108 + 0x10 N. Offset +0xC is not
+in the map.
 
 =======  ================  ====  ==============  ==========================================
 Offset   Name              Type  Reset           Contents
@@ -498,8 +524,14 @@ the credit counts as described under `Credits`_.
 TIMING: the write response is sent only once the port's clk_nand side holds
 the new value, so a port never runs with part of one write and part of
 another, and two writes to one port reach it in order. An operation takes the
-values held when it starts. While the port is in reset, the response waits
-until the reset ends and the value has been loaded.
+value that its port holds when it sends its first word, so every operation
+whose first word follows a TIMING write's response uses the new value. While
+the port is in reset, the response waits until the reset ends and the value
+has been loaded.
+
+DATA_ERRORS wraps at 16 bits, reaches the register within 8 clk_ctl cycles
+of the drop, is cleared by a link reset and kept by rst_ctl_n. Around a link
+reset a read returns the count before the clear, 0, or the count since.
 
 Resets
 ------
@@ -520,8 +552,8 @@ engines on both clocks. The outcome:
   command in the port engines is aborted. The host learns this from the INIT
   flit, which tells it that every command without a STATUS is aborted.
 * An operation running on a die port stops at once. The port drives idle
-  (type 00, data 0, dpN_read 0) within six clk_nand cycles of the reset
-  pin's assertion.
+  (type 00, data 0, dpN_read 0, dpN_die 0) within six clk_nand cycles of the
+  reset pin's assertion.
   The flash may be left mid-operation; the host must reset or re-issue it.
 * Before a port accepts a command after the reset, its TIMING value is loaded
   again from the registers.
@@ -534,12 +566,21 @@ deliberate: both leave commands in the port engines whose data or credits
 would otherwise be lost or counted twice.
 
 **Register group** (rst_ctl_n). A reset of clk_ctl alone returns every
-register to its reset value. awready, wready and arready are low during the
-reset, and a transaction in progress is lost without a response. After the
-reset the register block sends every port its TIMING reset value, as if
-written, and the credit limits return to 16, which reaches the credit counts
-as a limit change. A TIMING write taken right after the reset waits for the
-port to hold that value first.
+register to its reset value. Counting rising clk_ctl edges from F1, the edge
+that takes the fall of rst_ctl_n, and from R1, the edge that takes its rise,
+the register logic is in reset from F2 to R12. awready, wready and arready
+fall at F2 and rise again at R13, so the first transfer after the reset can
+be taken at R14. A transfer taken at F2 or earlier whose response has not
+been accepted by then is in progress and may be lost without a response.
+
+After the reset the register block sends every port its TIMING reset value,
+as if written, and the credit limits return to 16, which reaches the credit
+counts as a limit change. The reset value is in use for every operation
+whose first word goes out later than 14 clk_ctl cycles plus 5 clk_core
+cycles plus 4 clk_nand cycles after the release of rst_ctl_n (30.3 ns with
+the 1.4 GHz clocks, 27.3 ns in the 1.6 GHz grade), until a TIMING write
+replaces it. A TIMING write taken right after the reset waits for the port
+to hold that value first.
 
 Scan
 ----

@@ -297,7 +297,8 @@ one to the port only when the port can take it:
 The buffer keeps these as tokens per port (``QUEUE_ENTRIES`` queue tokens and
 four chunk tokens after reset). It takes a token when it releases a flit, and
 the port returns it with a pulse. A port that is slow to drain fills only its
-own share of the buffer and never stalls another port.
+own share of the buffer, so while the limits are unchanged since the link
+initialization it never stalls another port.
 
 Credits go back as flits leave the buffer, so they return in frame order. The
 bridge sends cumulative 8-bit counts C[p] in every header, and the host
@@ -319,6 +320,12 @@ port 0 while it still holds credit, raise port 1, and port 1's new credit
 arrives before port 0 drains. The register check on the sum of the limits
 cannot see that, because credit already sent cannot be taken back. With the
 total in the rule the sum of U[p] never exceeds 128, which the RTL asserts.
+Credit that the host holds and has not spent stays in the total until its
+flits have left the buffer or a link reset clears it, so a raised limit
+gives nothing while the total is at 128. If the host holds 128 credits for a
+port whose limit is then lowered to 0, every other port waits for credit
+until the host's flits to that port have left the buffer or a link reset
+clears the credit.
 
 At each link initialization C[p] starts from 0 and the host starts its own
 count from 0 on INIT, so the counts are absolute from that point. The link
@@ -471,7 +478,12 @@ Each domain makes its reset in one ``nbr_reset_sync``:
 
 The logic therefore sees a reset that asserts and releases on its own clock
 edges. The asynchronous part drives only the synchronizer's own flops, never
-the D inputs of running logic.
+the D inputs of running logic or an output. The AXI4-Lite readies are gated
+by the synchronized clk_ctl reset, so they fall at the clk_ctl edge at which
+the register logic enters reset, one to two cycles after rst_ctl_n falls, and
+rise at the first clk_ctl edge after the reset ends. A transfer taken at or
+before the edge at which they fall is in progress and may be lost without a
+response (interface specification, Resets).
 
 Reset groups
 ~~~~~~~~~~~~
@@ -485,7 +497,9 @@ down and initializes again, every flit in the buffer and the crossings is
 dropped, every command in the engines is aborted, and INIT tells the host
 that every command without a STATUS is aborted. The registers keep their
 values. The register group is rst_ctl_n alone, which resets the registers
-only.
+only. The session number is kept there, so while the link is down the
+framer sends no INIT from shortly after rst_ctl_n falls until the number has
+settled after its release.
 
 The first plan gave each domain its own outcome. A reset of clk_core,
 clk_hrx or clk_htx took the link down, and a reset of clk_nand alone aborted
