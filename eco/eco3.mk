@@ -6,7 +6,7 @@
 # database without adding, removing or moving a cell.
 ECO3         := build/eco3
 ECO3_SRC     := $(ECO3)/src
-ECO3_PATCHES := eco/eco3-rtl.patch $(wildcard eco/eco3-bench.patch)
+ECO3_PATCHES := eco/eco3-rtl.patch eco/eco3-bench.patch
 ECO3_RTL      = $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
 ECO3_VIEWS   := $(ECO3)/views
 
@@ -145,7 +145,7 @@ $(ECO3_VIEWS)/spare_cells.csv: $(ECO3)/final.gds scripts/spare_view.py eco/eco3-
 
 eco3-spare-view: $(ECO3_VIEWS)/spare_cells.csv
 
--include eco/eco3-tests.mk
+include eco/eco3-tests.mk
 
 # OWN CHECKS ON THE ECO LAYOUT
 # The four-state reset check runs on the sources with the three ECOs'

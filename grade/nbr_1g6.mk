@@ -1,11 +1,12 @@
-# THE 1.6 GHz GRADE (nbr_1g6, RELEASE 2.0)
-# Release 1.4's function closed with clk_core at 625 ps and clk_ctl at
+# THE 1.6 GHz GRADE (nbr_1g6, RELEASE 2.1)
+# Release 1.5's function closed with clk_core at 625 ps and clk_ctl at
 # 1,250 ps, on the 1.4 GHz grade's outline and pins: a new layout from the
-# RTL. Its sources are a copy of the released ones with ECO 1's and ECO 2's
-# patches and then the grade's own: the bench patch (periods, ratios and time
-# resolution alone) and any RTL patch. The flow is the 1.4 GHz grade's, run on
-# that copy with the grade's settings (flow/nbr_1g6/config.tcl) and
-# constraints (constraints/nbr_1g6_*.sdc) in a build folder of its own.
+# RTL. Its sources are a copy of the released ones with the patches of ECO 1,
+# ECO 2 and ECO 3 and then the grade's own: the bench patch (periods, ratios
+# and time resolution alone) and any RTL patch. The flow is the 1.4 GHz
+# grade's, run on that copy with the grade's settings
+# (flow/nbr_1g6/config.tcl) and constraints (constraints/nbr_1g6_*.sdc) in a
+# build folder of its own.
 G16          := build/g16
 G16_SRC      := $(G16)/src
 G16_PATCHES  := $(ECO_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(wildcard grade/rtl.patch) $(wildcard grade/bench.patch)
