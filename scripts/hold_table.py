@@ -15,10 +15,11 @@ ROUND_FACTS = {
     "eco1": ("ECO 1 edit, no repair", "extracted"),
     "spares": ("spare cells, no repair", "extracted"),
     "eco2": ("ECO 2 edit, no repair", "extracted"),
+    "eco3": ("ECO 3 edit, no repair", "extracted"),
 }
 # Later edits' stage databases, where given, are further rounds: ECO 1, the
-# spare cells, then ECO 2.
-LATER_ROUNDS = ("eco1", "spares", "eco2")
+# spare cells, ECO 2, then ECO 3.
+LATER_ROUNDS = ("eco1", "spares", "eco2", "eco3")
 CLASSES = ("sram", "port", "scan", "shift_only", "functional")
 CLASS_TITLES = {
     "sram": "SRAM inputs",
