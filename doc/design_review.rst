@@ -273,19 +273,18 @@ Murphi runs pass under make model.
        swept in timing, then four PROGRAMs to show every chunk still free.
    * - B1
      - Found by the bench run resets_ctl. After a one-cycle rst_ctl_n pulse
-       the AXI readies stayed high for the two cycles before the synchronous
-       reset arrived, so a write and a read were taken and then lost without
-       a response.
+       the AXI readies stayed high until the register logic had entered
+       reset, so a write and a read were taken at the edge at which that
+       logic was already in reset and were lost half-done.
      - serious
-     - The readies are gated by the synchronized clk_ctl reset, so every
-       AXI4-Lite output changes only at a clk_ctl edge and no transfer is
-       taken while the register logic is in reset. A transfer taken at or
-       before the edge at which that reset arrives, one to two cycles after
-       the pin falls, is in progress, and the interface specification
-       (Resets) states that it may be lost without a response. The pin's own
-       level is not used, because it would reach the outputs between clock
-       edges.
-     - resets_ctl run.
+     - The readies are gated by the synchronized clk_ctl reset, so they fall
+       at the edge at which it arrives (F2), every AXI4-Lite output changes
+       only at a clk_ctl edge and no transfer is taken while the register
+       logic is in reset. A transfer taken at F1 or F2 is in progress, and
+       the interface specification (Resets) states that it may be lost
+       without a response. The pin's own level is not used, because it would
+       reach the outputs between clock edges.
+     - resets_ctl run; ctl_phases test.
    * - F1
      - The nand-to-core crossing was bounded by the source period, 1,666 ps,
        for the FIFO entries too. ``rdata`` is read combinationally once the

@@ -15,8 +15,12 @@ Mistigris-NBR documents
   release 1.2's layout for later metal-only changes, released as 1.3.
 * Mistigris-NBR ECO 2 (eco2.rst): the link-lost bit of LINK_STATUS, made from
   spare cells in metal and vias alone on release 1.3's layout, released as 1.4.
-* Mistigris-NBR 1.6 GHz grade (grade_1g6.rst): release 1.4's function closed
-  at 1.6 GHz on the same outline, released as 2.0, with its plan, clocks,
+* Mistigris-NBR ECO 3 (eco3.rst): the host's ack and NAK taken only while the
+  link is up, and the AXI4-Lite readies closed on the synchronous clk_ctl
+  reset, made in metal on release 1.4's layout and released as 1.5, and in the
+  1.6 GHz grade's new layout, released as 2.1.
+* Mistigris-NBR 1.6 GHz grade (grade_1g6.rst): release 1.5's function closed
+  at 1.6 GHz on the same outline, released as 2.1, with its plan, clocks,
   window, reset windows and figures.
 * Mistigris-NBR 1.6 GHz grade: testbench (grade_1g6_bench.rst): the periods,
   ratios and phases of the bench derived again for the grade.

@@ -11,7 +11,7 @@ ECO3_RTL      = $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
 ECO3_VIEWS   := $(ECO3)/views
 
 .PHONY: eco3 eco3-sources eco3-synth eco3-bench eco3-views eco3-views-same eco3-views-copy eco3-spare-view \
-        eco3-own-checks eco3-equiv eco3-ci-function eco3-mask-list
+        eco3-own-checks eco3-equiv eco3-ci-function eco3-mask-list eco3-paths eco2-rebuild
 
 $(ECO3) $(ECO3)/logs $(ECO3)/reports:
 	mkdir -p $@
@@ -181,3 +181,23 @@ eco3-mask-list: eco3
 # The database that ECO 3 edits is release 1.4's, byte for byte.
 eco2-rebuild: $(ECO2)/final.gds $(ECO2)/synth.v
 	cd $(ECO2) && sha256sum -c $(CURDIR)/eco/release-1.4.sha256
+
+# ECO 3'S PATHS
+# The slack of the endpoints that the edit reaches, at each corner in func,
+# on release 1.4's layout and on ECO 3's, in the own checks' timer session.
+ECO3_PATHS = $(ECO3)/paths
+
+eco3-paths: eco3
+	@rm -rf $(ECO3_PATHS) && mkdir -p $(ECO3_PATHS); status=0; \
+	for layout in eco2 eco3; do \
+	  for corner in $(CHECK_CORNERS); do \
+	    CHECK_CORNER=$$corner CHECK_SDC=constraints/nbr_func.sdc CHECK_DB=build/$$layout/final.odb \
+	    CHECK_SPEF=$(ECO3_PATHS)/$$layout-$$corner.spef \
+	      $(RUN_ROUTER) scripts/eco3_paths.tcl > $(ECO3_PATHS)/$$layout-$$corner.txt 2>&1 || status=1; \
+	    if grep -q '^FAIL' $(ECO3_PATHS)/$$layout-$$corner.txt || ! grep -q '^worst slack min' $(ECO3_PATHS)/$$layout-$$corner.txt; then \
+	      tail -5 $(ECO3_PATHS)/$$layout-$$corner.txt; echo "FAIL  $$layout $$corner"; status=1; \
+	    else \
+	      echo "$$layout func $$corner:"; grep -E '^(setup|hold|worst slack)' $(ECO3_PATHS)/$$layout-$$corner.txt | sed 's/^/  /'; \
+	    fi; \
+	  done; \
+	done; exit $$status
