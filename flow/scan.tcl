@@ -75,17 +75,29 @@ proc scan_flops {} {
   return $flops
 }
 
-# A flop whose D comes straight from a flop of another clock is the first
-# stage of a synchronizer.
+# A flop whose D comes from a flop of another clock is the first stage of a
+# synchronizer. Synthesis puts an inverter after a QN-only flop, so with
+# scan_sync_through set the search passes that many inverters or buffers.
+# The 1.4 GHz grade leaves it unset, so that its releases rebuild as released.
 proc first_stage {inst domain} {
+  global scan_sync_through
+  set steps [expr {[info exists scan_sync_through] ? $scan_sync_through : 0}]
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set source [$driver getInst]
-    set clock [$source findITerm CLK]
-    if {$clock eq "NULL" || ![[$source getMaster] isSequential]} continue
-    if {[clock_root $clock] ne $domain} { return 1 }
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      set clock [$source findITerm CLK]
+      if {$clock ne "NULL" && [$master isSequential]} {
+        if {[clock_root $clock] ne $domain} { return 1 }
+      } elseif {[regexp {^(INV|BUF)x} [$master getName]]} {
+        set next [[$source findITerm A] getNet]
+      }
+    }
+    if {$next eq "NULL" || [incr steps -1] < 0} { return 0 }
+    set net $next
   }
   return 0
 }

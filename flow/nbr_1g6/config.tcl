@@ -9,3 +9,8 @@ dict set mode_sdcs func constraints/nbr_1g6_func.sdc
 # The outline binds the grade, not the 1.4 GHz grade's starting utilization,
 # so the floorplan check reports utilization with no target.
 set target_utilization {}
+
+# SCAN
+# A synchronizer's first stage behind an inverter must not end a chain
+# either; the search passes up to two inverters or buffers.
+set scan_sync_through 2
