@@ -17,7 +17,11 @@ before the layout that is signed off was made. Rows G1 to G4 are the
 findings on the plan of the 1.6 GHz grade (release 2.0), and rows GR1 to
 GR12 those of the review of the grade's plan and its bench derivations, read
 by a reviewer with no part in them after the first layout and before the
-sign-off run.
+sign-off run. Rows ER1 to ER4 are the findings on ECO 3 (the host's ack and
+NAK taken only while the link is up, and the readies on the synchronous
+reset), read against the requirements, the interface, the plan and the
+edited layout by a reviewer with no part in the change, before the sign-off
+runs of releases 1.5 and 2.1.
 
 These budgets were recomputed and held: the outline and utilization
 (544 x 136 um at 62%), the pin counts on every edge, the dispatch hops and
@@ -673,3 +677,32 @@ Murphi runs pass under make model.
      - minor
      - Reworded.
      - The plan.
+   * - ER1
+     - Row B1 gave as its failing case a transfer taken in the cycles before
+       the synchronous reset and lost, which the design with ECO 3 still
+       shows at F1 and F2.
+     - minor
+     - B1 restated: the case is a transfer taken while the register logic is
+       already in reset; a loss at F1 or F2 is allowed by the interface.
+     - ctl_phases test.
+   * - ER2
+     - The ECO 3 note pointed to grade notes that did not mention release
+       2.1, and the document index left it out.
+     - minor
+     - The grade's notes and the index name ECO 3 and release 2.1.
+     - The documents.
+   * - ER3
+     - Undoing only the NAK gating leaves every pin unchanged: while the link
+       is down the bridge holds no flit, so a stale NAK is dropped, and it
+       cannot cross after the new link holds flits beyond its ack.
+     - minor
+     - The gate stays, so that no NAK of the last link is left behind. The
+       gap is listed in the ECO 3 note; no test can show it.
+     - None; open.
+   * - ER4
+     - "The flow timer unchanged" hid a 58 ps setup loss at SS on the ack
+       and NAK paths through the new OR2, and moves of up to 35 ps on the
+       readies.
+     - minor
+     - The ECO 3 note gives the touched paths before and after.
+     - run eco3-paths-1.
