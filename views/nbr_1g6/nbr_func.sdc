@@ -41,14 +41,14 @@ set_propagated_clock [all_clocks]
 # PORT BUDGET REFERENCES
 # Each budget counts from the clock's arrival at the register nearest the
 # mean arrival of its registers at every corner. Mean arrivals in ps.
-# clk_ctl: SS 313.9, TT 240.0, FF 199.8, reference register within 0.0 ps
-set clk_ctl_reference [get_pins {u_regs.limit[6][3]$_DFFE_PP_/CLK}]
-# clk_hrx: SS 307.8, TT 238.4, FF 200.3, reference register within 0.0 ps
-set clk_hrx_reference [get_pins {u_rx_fifo.entry[2][260]$_DFFE_PP_/CLK}]
-# clk_htx: SS 320.6, TT 248.7, FF 209.9, reference register within 0.1 ps
-set clk_htx_reference [get_pins {u_tx_link.credit_sent_gray[52]$_DFFE_PP_/CLK}]
-# clk_nand: SS 295.7, TT 229.5, FF 194.2, reference register within 0.2 ps
-set clk_nand_reference [get_pins {g_port[3].u_port.u_phy.out_data[18]$_DFF_P_/CLK}]
+# clk_ctl: SS 332.1, TT 254.4, FF 212.1, reference register within 0.5 ps
+set clk_ctl_reference [get_pins {u_regs.load_pending[4]$_DFFE_PP_/CLK}]
+# clk_hrx: SS 343.6, TT 265.5, FF 222.8, reference register within 0.1 ps
+set clk_hrx_reference [get_pins {u_rx_fifo.entry[1][279]$_DFFE_PP_/CLK}]
+# clk_htx: SS 344.9, TT 268.2, FF 226.6, reference register within 0.1 ps
+set clk_htx_reference [get_pins {u_tx_fifo.u_write_gray_sync.meta[0]$_DFF_P_/CLK}]
+# clk_nand: SS 329.0, TT 259.0, FF 221.7, reference register within 0.1 ps
+set clk_nand_reference [get_pins {g_port[7].u_port.u_read_fifo.entry[1][109]$_DFFE_PP_/CLK}]
 
 # HOST LINK
 set hrx_inputs [get_ports {hrx_data[*] hrx_valid}]

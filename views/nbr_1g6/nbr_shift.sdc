@@ -32,8 +32,8 @@ set_propagated_clock [all_clocks]
 # PORT BUDGET REFERENCES
 # Each budget counts from the clock's arrival at the register nearest the
 # mean arrival of its registers at every corner. Mean arrivals in ps.
-# clk_test: SS 304.0, TT 238.4, FF 204.4, reference register within 0.3 ps
-set clk_test_reference [get_pins {u_rx_buffer.g_link[9].link_class[0]$_DFF_P_/CLK}]
+# clk_test: SS 330.5, TT 259.5, FF 222.1, reference register within 0.1 ps
+set clk_test_reference [get_pins {g_port[5].u_port.u_readback.first_word[88]$_DFF_P_/CLK}]
 
 # PORTS
 set test_inputs [all_inputs -no_clocks]
