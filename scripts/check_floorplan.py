@@ -352,7 +352,7 @@ def check_chains(report, design, settings):
             master = components[owner]["master"]
             if (pin == "SI" and owner in scan_flops) or (pin == "D" and master.startswith("DLL")):
                 return True
-            if pin == "A" and master.startswith(REPEATERS) and depth < 12 and scan_bound(pins_of[owner].get("Y"), chain, depth + 1):
+            if pin == "A" and master.startswith(REPEATERS) and depth < 64 and scan_bound(pins_of[owner].get("Y"), chain, depth + 1):
                 return True
         return False
 
