@@ -170,21 +170,21 @@ the clocks run as the integration notes require.
 ==========  ==============  ==============
 Pin         Fall window ps  Rise window ps
 ==========  ==============  ==============
-rst_core_n  -210 to 100     60 to 260
-rst_hrx_n   -110 to 140     100 to 340
-rst_htx_n   -230 to 80      50 to 240
-rst_nand_n  -480 to -30     -180 to 80
+rst_core_n  -250 to 80      40 to 220
+rst_hrx_n   -90 to 150      110 to 350
+rst_htx_n   -230 to 90      40 to 240
+rst_nand_n  -470 to -20     -160 to 90
 ==========  ==============  ==============
 
-These are the windows measured on the grade's routed layout from the flow of
-f6cdacf, each widened to the next 10 ps. The rst_nand_n windows lie up to
-170 ps later than release 1.4's and the others move by up to 50 ps, so a
-chip that times these pins must take the grade's windows. They are measured
-again on every new layout: the project's reset-window check fails when a
-measured window leaves the stated one, or when a stated window is not
-narrower than the 1,250 ps clk_ctl period. On that layout the counters'
-clear comes at least 1,642 ps after the last clk_ctl sample that a read can
-return (limit 1,000 ps).
+These are the windows measured on the grade's routed layout of release 2.1
+(the build of run signoff-g16-3), each widened to the next 10 ps. The
+rst_nand_n windows lie up to 180 ps later than the 1.4 GHz grade's and the
+others move by up to 90 ps, so a chip that times these pins must take the
+grade's windows. They are measured again on every new layout: the project's
+reset-window check fails when a measured window leaves the stated one, or
+when a stated window is not narrower than the 1,250 ps clk_ctl period. On
+that layout the counters' clear comes at least 1,649.6 ps after the last
+clk_ctl sample that a read can return (limit 1,000 ps).
 
 Area
 ----

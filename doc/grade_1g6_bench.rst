@@ -1,8 +1,8 @@
 Mistigris-NBR 1.6 GHz grade: testbench
 ======================================
 
-The 1.6 GHz grade runs the released testbench, with ECO 1's and ECO 2's
-changes, at clk_core 625 ps and clk_ctl 1,250 ps. clk_hrx and clk_htx stay at
+The 1.6 GHz grade runs the released testbench, with the changes of ECO 1 to
+ECO 3, at clk_core 625 ps and clk_ctl 1,250 ps. clk_hrx and clk_htx stay at
 1.0 ns and clk_nand at 1.666 ns. The bench files are locked as released, so
 the grade's changes are one patch, ``grade/bench.patch``, which make applies
 to the grade's copy of the sources after the ECO patches. It changes
@@ -198,6 +198,18 @@ it. At 1.4 GHz H2 was placed 0.1 to 0.33 ns after F0, which leaves H3 at
 least 98 ps before F1. At 1.25 ns H2 and H3 have 0.25 ns between them to
 share: the grade takes the one clk_ctl edge in four whose H2 lies in
 (F0, F0 + 0.25 ns). With 1.4 GHz's window H3 could come after F1.
+
+ECO 3's tests
+-------------
+
+ECO 3's two tests (Mistigris-NBR ECO 3, Tests) take their pulse lengths,
+phases and flit timing from the bench's periods, so they run at the grade's
+clocks unchanged: ``stale_ack`` places its pin rises 0.4 ns after a clk_hrx
+edge and ``ctl_phases`` its falls at fractions of the clk_ctl period. ``make
+eco3-bench-grade`` runs both on the grade's copy and on the copy without
+ECO 3's RTL patch, in both simulators; they pass on the first and fail on
+the second with the same errors as at 1.4 GHz (16 and 13, run
+eco3-tests-1). The grade's bench patch changes no line of theirs.
 
 Bounds in clk_core and clk_ctl cycles
 -------------------------------------

@@ -73,16 +73,16 @@ nbr_1g6,bench_clk_ctl_period_ps,1250
 nbr_1g6,bench_link_rx_busy_pct,100
 nbr_1g6,bench_link_tx_busy_pct,100
 nbr_1g6,bench_port_word_pct,100
-nbr_1g6,cell_area_um2,18066.4
+nbr_1g6,cell_area_um2,17986.4
 nbr_1g6,core_area_um2,77242
 nbr_1g6,die_area_um2,80261.1
 nbr_1g6,excepted_endpoints,7674
 nbr_1g6,exceptions,32
-nbr_1g6,hold_slack_ns,0.007784
+nbr_1g6,hold_slack_ns,0.008034
 nbr_1g6,max_delays_ns,5.731
 nbr_1g6,period_ns,0.625
-nbr_1g6,power_mw,221.952
-nbr_1g6,setup_slack_ns,0.025372
-nbr_1g6,synth_cells,86889
+nbr_1g6,power_mw,222.007
+nbr_1g6,setup_slack_ns,0.069664
+nbr_1g6,synth_cells,86760
 nbr_1g6,timed_endpoints,129908
-nbr_1g6,wire_length_um,990507
+nbr_1g6,wire_length_um,1.00061e+06
