@@ -1,15 +1,16 @@
 Mistigris-NBR 1.6 GHz grade
 ===========================
 
-The 1.6 GHz grade is release 1.4's block closed with the bridge PLL at
-1.6 GHz. The function is release 1.4's, with both functional changes (the
-counter copies held across a link reset, and the sticky link-lost bit of
-LINK_STATUS). The outline (559.818 x 143.370 um), pins, pin order, 22 SRAMs,
-power grid and routing layers are the 1.4 GHz grade's. The layout is new,
-from the RTL, so every mask is new. In the grade the link-lost register is
-an ordinary register, swapped for a scan flop and stitched into a chain
-like every other. The grade is released as 2.0, and the 1.4 GHz releases
-stay as they are.
+The 1.6 GHz grade is release 1.5's block closed with the bridge PLL at
+1.6 GHz. The function is release 1.5's, with the three functional changes
+(the counter copies held across a link reset, the sticky link-lost bit of
+LINK_STATUS, and ECO 3's host ack taken only while the link is up and AXI4-Lite
+readies on the synchronous reset). The outline (559.818 x 143.370 um), pins,
+pin order, 22 SRAMs, power grid and routing layers are the 1.4 GHz grade's.
+The layout is new, from the RTL, so every mask is new. In the grade the
+link-lost register is an ordinary register, swapped for a scan flop and
+stitched into a chain like every other. The grade is released as 2.1, and
+the 1.4 GHz releases stay as they are.
 
 Clocks
 ------
@@ -202,13 +203,15 @@ Layout
    :alt: Routed layout of the 1.6 GHz grade
 
 The grade's layout is the 1.4 GHz grade's flow at the new clocks, with the
-same floorplan, power grid, scan order, tree settings and ECO rounds (run
-g16-1). Synthesis and placement repair met the period with the RTL of
-release 1.4, so no RTL change was made: no report gave a reason for one.
-Placed timing at SS with scan flops, clock gates, the derates and the
-uncertainty ended at +15 ps after repair, and the routed layout at +24.4 ps
-in the flow's own timer. The first attempt met every target, so no second
-was needed.
+same floorplan, power grid, scan order, tree settings and ECO rounds (runs
+g16-1 and signoff-g16-3). Synthesis and placement repair meet the period
+with the RTL, so the grade needs no RTL change of its own. On release 2.1's
+layout placed timing at SS with scan flops, clock gates, the derates and the
+uncertainty ended at +27.5 ps after repair, and the routed layout at
++69.0 ps in the flow's own timer. The scan stitching looks through up to two
+inverters or buffers for a synchronizer's first stage (``scan_sync_through``
+in the grade's settings), since a chain of the first layout with ECO 3 ended
+on one behind the inverter after a QN-only flop (run signoff-g16-2).
 
 Figures
 -------

@@ -553,6 +553,70 @@ Cluster c20 has used its only OA21 and c46 its only OR2. The next change
 that needs one of those kinds near them takes it from a neighbouring
 cluster; the distance figures above already count that.
 
+Host ack after a link reset and the AXI readies (release 1.5)
+--------------------------------------------------------------
+
+From release 1.5 (Mistigris-NBR ECO 3) two behaviours at the pins change:
+
+* Only host flits received while the link is up set the bridge's view of
+  the host's ack and NAK. A host that keeps sending across a link reset
+  until the new INIT reaches it, as the interface allows, no longer leaves
+  an old ack behind, so a bridge flit lost early in the new link is sent
+  again on the host's NAK or by the replay timer. Releases 1.4 and earlier
+  can stall the host's receive side until the next link reset in that case;
+  a chip that keeps them must stop the host's flits at a link reset.
+* The AXI4-Lite readies fall at the clk_ctl edge at which the register
+  logic enters reset (F2), not with rst_ctl_n, so every AXI4-Lite output
+  changes only on a rising clk_ctl edge. A transfer taken at F1 or F2 is in
+  progress and may be lost without a response (interface, Register group).
+
+The change was made in V1 and M2 to M7 only, from the OR2 of cluster c43
+and four moved pins. The mask list (``make eco3-mask-list``, an XOR of
+release 1.4's GDS and 1.5's) gives the layers that the chip's tapeout
+renews:
+
+=====  =======  ==================  ==========
+Layer  GDS      XOR area (um2)      XOR shapes
+=====  =======  ==================  ==========
+V1     21/0     0.0172              53
+M2     20/0     0.3480              77
+V2     25/0     0.0343              106
+M3     30/0     0.7161              79
+V3     35/0     0.0341              79
+M4     40/0     0.9290              71
+V4     45/0     0.0444              77
+M5     50/0     3.9444              52
+V5     55/0     0.0276              36
+M6     60/0     1.7349              23
+V6     65/0     0.0143              14
+M7     70/0     1.4242              6
+=====  =======  ==================  ==========
+
+What the chip reloads for release 1.5:
+
+* The netlist, the DEF, the SPEF and the GDS of the changed layers, from
+  ``build/eco3/views`` (``make eco3-views``).
+* The Liberty views in ``views/eco3``. ``scripts/lib_compare.py`` against
+  release 1.4's gives at most +33.0 ps on a clock-to-output arc
+  (``s_axi_arready`` at SS), because the readies now launch from
+  ``reset_pipe[1]``, -0.05 fF on a pin capacitance and +3.4 ps on clk_hrx's
+  minimum period at FF, from the new OR2 on the ack path. Through the
+  model every interface keeps its budget (72 of 72 items, ``make
+  views-load BUILD=build/eco3``).
+* The func SDC in ``views/eco3``: its clk_ctl reference register is
+  ``u_regs.u_counter_sync.meta[11]``. The func arrival table is release
+  1.4's.
+* The spare view ``views/eco3/spare_cells.csv``, without the eight spares
+  that ECO 2 and ECO 3 used.
+
+What stays: the LEF, the pin order, the black box, the shift SDC and shift
+arrivals, and the 16 scan chains with their lengths and order. The capture
+logic of the ack enable, the NAK event and the readies changed, so the scan
+patterns must be simulated again or regenerated.
+
+After ECO 3, 97 OR2 spares are left; every register still has a spare of
+each kind within 30 um (OR2 at most 28.8 um).
+
 Status
 ------
 

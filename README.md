@@ -17,73 +17,80 @@ floorplan as the plan defines it). The six link SRAMs stand at the west end,
 the port engines' SRAM pairs east of them in port order, the host pins on the
 western third of the south edge and the die ports along the north edge.
 
-The block comes in two grades. The 1.6 GHz grade, release 2.0, is the
-current one: release 1.4's function closed with clk_core at 625 ps and
+The block comes in two grades. The 1.6 GHz grade, release 2.1, is the
+current one: release 1.5's function closed with clk_core at 625 ps and
 clk_ctl at 1,250 ps on the same outline, pins and pin order, a new layout
-from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff` from
-a clean checkout signs it off (run signoff-g16-1, SIGNOFF PASS), and the
-release bars passed on the same build (run release-6), so e1853e1 is
-release 2.0. The 1.4 GHz grade, releases 1.0 to 1.4,
-stays buildable and signed off as released, through `make signoff-1.4`:
-on a clean clone of 90de4c7 it rebuilt releases 1.1 to 1.3 byte for byte
-and gave SIGNOFF PASS for release 1.4 with 31 checks and every own check
-passing, in 74 minutes (run signoff-1.4-2).
+from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff`
+signs it off (run signoff-g16-3, SIGNOFF PASS). The 1.4 GHz grade,
+releases 1.0 to 1.5, stays buildable and signed off as released:
+`make signoff-1.5` rebuilds releases 1.1 to 1.4 byte for byte and signs off
+release 1.5 (run signoff-eco3-1).
 
-Release 1.4 is release 1.3's routed layout with ECO 2, which makes bit 1 of
-LINK_STATUS a sticky link-lost bit from seven spare cells, in V1 and M2 to
-M7 alone, with no cell added, removed or moved (`doc/eco2.rst`). Release 1.3
-is release 1.2's routed layout with 1,989 spare cells in 99 clusters, tied
-off and ready for a later change in metal and vias alone, and nothing else
-changed in function, cells or clock trees (`doc/spares.rst`). Release 1.2 is
-release 1.1's layout with ECO 1, a functional change that makes a counter
-read across a link reset return only the count before the clear, 0 or the
-count since (`doc/eco.rst`). `make signoff-1.4` signs off release 1.4 and
-checks that releases 1.1, 1.2 and 1.3 rebuild byte for byte; the runs are
-listed under Releases below. The RTL of `rtl/` is frozen at release 1.1;
-ECO 1 and ECO 2 live in `eco/` as patches and layout edits, the spare cells
+Release 1.5 is release 1.4's routed layout with ECO 3, which mends two
+faults of the RTL in both grades: the host's ack and NAK are taken only from
+flits received while the link is up, so a bridge flit lost early in a new
+link is sent again, and the AXI4-Lite readies close on the synchronous
+clk_ctl reset, so every AXI4-Lite output changes only on a clk_ctl edge. On
+release 1.4's layout it is one spare OR2 and four moved pins, in V1 and M2
+to M7 alone (`doc/eco3.rst`); the 1.6 GHz grade takes the same RTL patch in
+its new layout. Release 1.4 is release 1.3's routed layout with ECO 2, which
+makes bit 1 of LINK_STATUS a sticky link-lost bit from seven spare cells, in
+V1 and M2 to M7 alone, with no cell added, removed or moved
+(`doc/eco2.rst`). Release 1.3 is release 1.2's routed layout with 1,989
+spare cells in 99 clusters, tied off and ready for a later change in metal
+and vias alone, and nothing else changed in function, cells or clock trees
+(`doc/spares.rst`). Release 1.2 is release 1.1's layout with ECO 1, a
+functional change that makes a counter read across a link reset return only
+the count before the clear, 0 or the count since (`doc/eco.rst`). The runs
+are listed under Releases below. The RTL of `rtl/` is frozen at release 1.1;
+ECO 1 to ECO 3 live in `eco/` as patches and layout edits, the spare cells
 in `spares/` as tables and a layout edit, and the 1.6 GHz grade in `grade/`
-(the sources copy with both ECOs' patches and the grade's bench patch),
-`constraints/nbr_1g6_*.sdc`, `flow/nbr_1g6/` and `signoff/nbr_1g6.toml`.
+(the sources copy with the three ECOs' patches and the grade's bench
+patch), `constraints/nbr_1g6_*.sdc`, `flow/nbr_1g6/` and
+`signoff/nbr_1g6.toml`.
 
-## The 1.6 GHz grade (release 2.0)
+## The 1.6 GHz grade (release 2.1)
 
 ![Routed layout of the 1.6 GHz grade](doc/layout_1g6.png)
 
-The layout of the clean-checkout run signoff-g16-1 (`make g16-layout-image`):
-the floorplan is the 1.4 GHz grade's, every cell placed and routed anew.
+The layout of the run signoff-g16-3 (`make g16-layout-image`): the
+floorplan is the 1.4 GHz grade's, every cell placed and routed anew.
 
-Figures are from the clean-checkout run signoff-g16-1 and its own checks
-(own-checks-g16-1), with the record g16-1. Setup is at SS with 5% OCV and
-uncertainty, hold at each corner, in both modes, with extracted parasitics.
+Figures are from the run signoff-g16-3 and its own checks (own-checks-g16-2),
+on the working build of the sources of abcee5f. Setup is at SS with 5% OCV
+and uncertainty, hold at each corner, in both modes, with extracted
+parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.6 GHz (625 ps), clk_ctl 1,250 ps | met, setup slack +25.4 ps at SS (func) | signoff-g16-1, slack |
-| Hold, SS / TT / FF, both modes | not negative | +25.7 / +15.2 / +7.8 ps (worst of the two modes) | signoff-g16-1, slack |
-| Port budgets: host link, die ports, AXI4-Lite | 400, 750, 785 ps in and out | met | signoff-g16-1, slack and sdc |
-| clk_ctl against clk_core at the pins | 40 ps late, 9 ps early | met: ctl-to-core setup 88.6 ps at SS, core-to-ctl hold 49.4 ps and ctl-to-core hold 17.8 ps at FF | own-checks-g16-1, clock pairs |
-| Hold buffers and delay cells | at most 6% of cell area | 1.98% (5,036 cells, 357.5 um2) | own-checks-g16-1, hold account |
-| Insertion delay | at most 380 ps | 337.5 ps (clk_core, SS) | own-checks-g16-1, clock trees |
-| Skew within each tree, and clk_core with clk_ctl | at most 60 ps | 42.2 ps (clk_core, SS); 47.3 ps together at FF | own-checks-g16-1, clock trees |
-| SRAM clock advance | at most 20 ps | 19.0 ps (SS) | own-checks-g16-1, clock trees |
-| SLVT share | at most 28% of cells | 4.99% | own-checks-g16-1, SLVT share |
-| Static IR drop | at most 3% per rail | 1.37% (estimate: typical SRAM view, 4 mW an SRAM) | signoff-g16-1, ir |
-| ACK turnaround | at most 16 ns | 8.93 ns | signoff-g16-1, bench |
-| Link words with 7+ ports busy, RX and TX; port words | 100% | 100%, 100%; 100% | signoff-g16-1, bench |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (release 1.4's outline) | signoff-g16-1, goals |
-| Utilization | reported, not bound | 63.78% (release 1.4: 64.06%) | signoff-g16-1, placement |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-g16-1 |
-| Coverage, mutants | 90%; 85% and 70% | 99.71% lines, 98.88% branches; 90.0% and 100% | signoff-g16-1 |
-| Leakage and power at the workload | none | 2.967 mW leakage, 222.0 mW in all | signoff-g16-1, power |
+| Core clock | 1.6 GHz (625 ps), clk_ctl 1,250 ps | met, setup slack +69.7 ps at SS (func) | signoff-g16-3, slack |
+| Hold, SS / TT / FF, both modes | not negative | +20.8 / +14.8 / +8.0 ps (the same in both modes) | signoff-g16-3, slack |
+| Port budgets: host link, die ports, AXI4-Lite | 400, 750, 785 ps in and out | met | signoff-g16-3, slack and sdc |
+| clk_ctl against clk_core at the pins | 40 ps late, 9 ps early | met: ctl-to-core setup 124.8 ps at SS, core-to-ctl hold 49.5 ps and ctl-to-core hold 17.2 ps at FF | own-checks-g16-2, clock pairs |
+| Hold buffers and delay cells | at most 6% of cell area | 1.45% (3,909 cells, 260.1 um2) | own-checks-g16-2, hold account |
+| Insertion delay | at most 380 ps | 356.8 ps (clk_htx, SS) | own-checks-g16-2, clock trees |
+| Skew within each tree, and clk_core with clk_ctl | at most 60 ps | 38.5 ps (clk_core, SS); 38.5 ps together at SS | own-checks-g16-2, clock trees |
+| SRAM clock advance | at most 20 ps | 18.8 ps (SS) | own-checks-g16-2, clock trees |
+| SLVT share | at most 28% of cells | 5.15% | own-checks-g16-2, SLVT share |
+| Static IR drop | at most 3% per rail | 1.13% (estimate: typical SRAM view, 4 mW an SRAM) | signoff-g16-3, ir |
+| ACK turnaround | at most 16 ns | 8.93 ns | signoff-g16-3, bench |
+| Link words with 7+ ports busy, RX and TX; port words | 100% | 100%, 100%; 100% | signoff-g16-3, bench |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (the 1.4 GHz grade's outline) | signoff-g16-3, goals |
+| Utilization | reported, not bound | 63.67% (release 1.5: 64.06%) | signoff-g16-3, placement |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-g16-3 |
+| Coverage, mutants | 90%; 85% and 70% | 99.71% lines, 98.88% branches; 90.0% and 100% | signoff-g16-3 |
+| Leakage and power at the workload | none | 2.968 mW leakage, 222.0 mW in all | signoff-g16-3, power |
 
-The first attempt met every target with release 1.4's RTL: the 1.4 GHz
-flow at the new constraints, with the clock-pair window carried as
-inter-clock uncertainty in the flow's constraints, chose faster thresholds
-(SLVT 3.5% to 5.0%) and grew cell area by 0.1%. The figures before and
-after, the plan with release 1.4's paths at the new clocks by class, and
-the crossing bounds are in `doc/grade_1g6.rst`; the bench's new periods and
-phases are derived in `doc/grade_1g6_bench.rst`; what the chip must know is
-in `doc/integration_1g6.rst`.
+The grade's flow is the 1.4 GHz grade's at the new constraints, with the
+clock-pair window carried as inter-clock uncertainty in the flow's
+constraints; it meets the period by faster thresholds (SLVT 3.4% to 5.2% of
+cells), not by size. The first layout with ECO 3 failed only the sign-off's
+crossings check, because a scan chain ended on a synchronizer's first stage
+behind an inverter (run signoff-g16-2); the grade's scan stitching now looks
+through inverters and buffers. The figures against release 1.5, the plan by
+class, and the crossing bounds are in `doc/grade_1g6.rst`; the bench's new
+periods and phases are derived in `doc/grade_1g6_bench.rst`; what the chip
+must know is in `doc/integration_1g6.rst`.
 
 ## Targets and results of the 1.4 GHz grade
 
