@@ -602,7 +602,7 @@ What the chip reloads for release 1.5:
   ``reset_pipe[1]``, -0.05 fF on a pin capacitance and +3.4 ps on clk_hrx's
   minimum period at FF, from the new OR2 on the ack path. Through the
   model every interface keeps its budget (72 of 72 items, ``make
-  views-load BUILD=build/eco3``).
+  eco3-views-load``, run views-load-eco3-1).
 * The func SDC in ``views/eco3``: its clk_ctl reference register is
   ``u_regs.u_counter_sync.meta[11]``. The func arrival table is release
   1.4's.

@@ -11,7 +11,7 @@ ECO3_RTL      = $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
 ECO3_VIEWS   := $(ECO3)/views
 
 .PHONY: eco3 eco3-sources eco3-synth eco3-bench eco3-views eco3-views-same eco3-views-copy eco3-spare-view \
-        eco3-own-checks eco3-equiv eco3-ci-function eco3-mask-list eco3-paths eco2-rebuild
+        eco3-own-checks eco3-equiv eco3-ci-function eco3-mask-list eco3-paths eco2-rebuild eco3-views-load
 
 $(ECO3) $(ECO3)/logs $(ECO3)/reports:
 	mkdir -p $@
@@ -201,3 +201,7 @@ eco3-paths: eco3
 	    fi; \
 	  done; \
 	done; exit $$status
+
+# The views of release 1.5 loaded in a test die, on the ECO build.
+eco3-views-load: eco3-views
+	$(MAKE) views-load BUILD=$(ECO3) -o $(ECO3)/final.gds
