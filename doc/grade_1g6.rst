@@ -259,28 +259,27 @@ Whole sign-off run                  2,819 s                  2,280 s
 reads clk_core paths differently from the sign-off (review row GR4).
 
 Where the area went, stage by stage, for the 1.4 GHz grade's flow on
-release 1.1's RTL (``build/nbr``) and for the grade:
+release 1.1's RTL (``build/nbr``) and for the grade's layout of release 2.1:
 
 ============================  ==============  ==============
 Stage (cell area, um2)        1.4 GHz flow    Grade
 ============================  ==============  ==============
-Synthesis                     14,463          14,512
-Scan flops swapped            16,691          16,740
-Placement, taps and repair    17,703          17,738
-Clock trees                   18,117          18,115
-Routing repair                18,156          18,148
-ECO rounds (hold)             18,345          18,365
+Synthesis                     14,463          14,499
+Scan flops swapped            16,691          16,727
+Placement, taps and repair    17,703          17,727
+Clock trees                   18,117          18,077
+Routing repair                18,156          18,136
+ECO rounds (hold)             18,345          18,285
 ============================  ==============  ==============
 
-The grade's cell area grew by 20 um2 (0.1%) over the 1.4 GHz flow's. About
-49 um2 of it is the logic of the two functional changes and the scanned
-link-lost flop, already present after synthesis, and the rest is the ECO
-rounds' hold cells (68 more). The period was met by threshold choice, not
-by size: in the final layouts the SLVT share rose from 3.5% to 5.0% of
-cells and the LVT share from 2.6% to 4.8%, which cost 1% of leakage. The 5.7% more power at
-the workload is the faster clock, mostly in the SRAMs' and registers'
-internal power. Utilization is 63.78% against release 1.4's 64.06%, which
-included 227 um2 of spare cells.
+The grade's logic is 36 um2 larger after synthesis, the three functional
+changes and the scanned link-lost flop. It ends 60 um2 (0.3%) below the
+1.4 GHz flow's, because its ECO rounds put in fewer hold cells (3,909
+against 4,968). The period was met by threshold choice, not by size: in
+the final layout the SLVT share is 5.2% of cells against release 1.5's
+3.4%. The 5.8% more power at the workload is the faster clock, mostly in
+the SRAMs' and registers' internal power. Utilization is 63.67% against
+release 1.5's 64.06%, which includes 227 um2 of spare cells.
 
 Sign-off and release
 --------------------

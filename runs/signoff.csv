@@ -50,6 +50,23 @@ nbr-eco2,setup_slack_ns,0.059601
 nbr-eco2,synth_cells,86398
 nbr-eco2,timed_endpoints,129906
 nbr-eco2,wire_length_um,1.00412e+06
+nbr-eco3,bench_ack_turnaround_ns,8.861
+nbr-eco3,bench_link_rx_busy_pct,100
+nbr-eco3,bench_link_tx_busy_pct,100
+nbr-eco3,bench_port_word_pct,100
+nbr-eco3,cell_area_um2,18281.2
+nbr-eco3,core_area_um2,77242
+nbr-eco3,die_area_um2,80261.1
+nbr-eco3,excepted_endpoints,7674
+nbr-eco3,exceptions,32
+nbr-eco3,hold_slack_ns,0.008036
+nbr-eco3,max_delays_ns,6.176
+nbr-eco3,period_ns,0.714
+nbr-eco3,power_mw,209.908
+nbr-eco3,setup_slack_ns,0.059527
+nbr-eco3,synth_cells,86494
+nbr-eco3,timed_endpoints,129906
+nbr-eco3,wire_length_um,1.00407e+06
 nbr-spares,bench_ack_turnaround_ns,8.861
 nbr-spares,bench_link_rx_busy_pct,100
 nbr-spares,bench_link_tx_busy_pct,100
