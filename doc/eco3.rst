@@ -221,3 +221,35 @@ The tests leave these gaps:
 * The placement of the stale flits rests on the bench's rule that the
   clk_hrx side leaves reset at the 12th edge after the pin's rise, which is
   exact only in zero-delay simulation. The tests have not run on a netlist.
+
+``make signoff-1.5`` (run signoff-eco3-1, on a working build of the
+committed sources) rebuilt releases 1.1 to 1.4 byte for byte and gave
+SIGNOFF PASS for release 1.5 with 30 checks: 0 changes in each frozen item,
+0 cells added, removed, moved or resized, 8 nets rerouted against 8, and
+every register and output proved equal to the patched RTL's netlist. The
+record of the change, with what failed on the way, is eco3-1.
+
+Figures, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From signoff-eco2-1 (release 1.4) and signoff-eco3-1 (release 1.5):
+
+===================================  =================  =================
+Figure                               Release 1.4        Release 1.5
+===================================  =================  =================
+Setup, func SS                       +59.601 ps         +59.527 ps
+Hold, func SS / TT / FF              +13.7 / +13.3 /    +13.7 / +13.3 /
+                                     +8.1 ps            +8.1 ps
+Hold, shift FF                       +8.036 ps          +8.036 ps
+Synthesized cells of the RTL         86,398             86,494
+Placed cells                         103,850            103,850
+Wire length                          1,004,119 um       1,004,072 um
+Leakage                              2.93688 mW         2.93688 mW
+Power at the workload                209.91 mW          209.91 mW
+IR drop, VDD / VSS                   1.0441 / 1.0949%   1.0441 / 1.0949%
+DRC outside stock rules              0                  0
+===================================  =================  =================
+
+No cell changed, so the hold cells, leakage and IR drop did not move. The
+setup move of -0.07 ps at SS is on the worst path (``u_rx_buffer``), which
+the edit does not touch, and is not traced.

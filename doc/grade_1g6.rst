@@ -216,43 +216,45 @@ on one behind the inverter after a QN-only flop (run signoff-g16-2).
 Figures
 -------
 
-Release 1.4 (run signoff-1.4-1 and its own checks, own-checks-eco2-1)
-against the grade (run signoff-g16-1 and its own checks, own-checks-g16-1).
-Slack is the sign-off's, with 5% derates, uncertainty and extracted wires.
+Release 1.5 (run signoff-eco3-1 and its own checks, own-checks-eco3-1)
+against the grade's release 2.1 (run signoff-g16-3 and its own checks,
+own-checks-g16-2). Slack is the sign-off's, with 5% derates, uncertainty and
+extracted wires.
 
 ==================================  =======================  =======================
-Figure                              Release 1.4, 1.4 GHz     Release 2.0, 1.6 GHz
+Figure                              Release 1.5, 1.4 GHz     Release 2.1, 1.6 GHz
 ==================================  =======================  =======================
-Setup, func, SS / TT / FF           +59.6 / +254.2 / +280.4  +25.4 / +156.5 / +225.1
-Setup, shift, SS / TT / FF          +4,202.6 / +4,310.0 /    +4,194.1 / +4,321.5 /
-                                    +4,370.9                 +4,393.5
-Hold, func, SS / TT / FF            +13.7 / +13.3 / +8.1     +25.7 / +16.3 / +7.8
-Hold, shift, SS / TT / FF           +13.7 / +13.3 / +8.0     +25.7 / +15.2 / +7.8
-Worst setup path, clk_core (1)      +50.4, ``u_rx_buffer``   +29.5, port 0 read FIFO
-                                    credit compare           pointer to readback data
-Worst setup path, clk_ctl (1)       +132.6, dispatch done    +24.8, ``s_axi_arvalid``
+Setup, func, SS / TT / FF           +59.5 / +254.2 / +280.4  +69.7 / +193.9 / +235.8
+Setup, shift, SS / TT / FF          +4,202.6 / +4,310.0 /    +4,300.1 / +4,386.5 /
+                                    +4,370.9                 +4,433.5
+Hold, func, SS / TT / FF            +13.7 / +13.3 / +8.1     +20.8 / +14.8 / +8.0
+Hold, shift, SS / TT / FF           +13.7 / +13.3 / +8.0     +20.8 / +14.8 / +8.0
+Worst setup path, clk_core (1)      +50.4, ``u_rx_buffer``   +69.0, port 1 readback
+                                    credit compare           state to bank address
+Worst setup path, clk_ctl (1)       +132.7, dispatch done    +78.7, ``s_axi_arvalid``
                                     to TIMING register       to ``read_word``
-Worst setup path, clk_hrx (1)       +93.9, CRC state         +117.3, CRC final
-Worst setup path, clk_htx (1)       +91.1, CRC state         +107.1, CRC state
-Worst setup path, clk_nand (1)      +392.8, PHY state        +371.4, PHY state
-Clock pair, late / early allowed    41.1 / 8.5 ps            49.4 / 17.8 ps
+Worst setup path, clk_hrx (1)       +93.9, CRC state         +104.1, CRC state
+Worst setup path, clk_htx (1)       +91.1, CRC state         +99.9, TX FIFO pointer
+                                                             to ``held_count``
+Worst setup path, clk_nand (1)      +392.8, PHY state        +369.9, PHY state
+Clock pair, late / early allowed    41.1 / 8.5 ps            49.5 / 17.2 ps
 (window stated)                     (40 / 8 ps)              (40 / 9 ps)
-Synthesized cells                   86,398                   86,889
-Placed cells                        103,850 (1,989 spares)   101,871
-Standard-cell area                  18,281 um2               18,066 um2
-Utilization                         64.06%                   63.78%
-Hold cells, share of cell area      4,968, 1.86%             5,036, 1.98%
-SLVT share of cells                 3.41%                    5.0%
-Leakage (TT)                        2.937 mW                 2.967 mW
+Synthesized cells                   86,494                   86,760
+Placed cells                        103,850 (1,989 spares)   100,604
+Standard-cell area                  18,281 um2               17,986 um2
+Utilization                         64.06%                   63.67%
+Hold cells, share of cell area      4,968, 1.86%             3,909, 1.45%
+SLVT share of cells                 3.41%                    5.15%
+Leakage (TT)                        2.937 mW                 2.968 mW
 Power at the workload (TT)          209.9 mW                 222.0 mW
-Static IR drop, worst rail          1.09%                    1.37%
-Insertion, worst tree (SS)          348.6 ps (clk_htx)       337.5 ps (clk_core)
-Skew, worst tree (SS)               44.0 ps (clk_core)       42.2 ps (clk_core)
-SRAM clock advance                  18.0 ps                  19.0 ps
-Wire length                         1,004,119 um             990,507 um
+Static IR drop, worst rail          1.09%                    1.13%
+Insertion, worst tree (SS)          348.6 ps (clk_htx)       356.8 ps (clk_htx)
+Skew, worst tree (SS)               44.0 ps (clk_core)       38.5 ps (clk_core)
+SRAM clock advance                  18.0 ps                  18.8 ps
+Wire length                         1,004,072 um             1,000,607 um
 DRC markers outside stock rules     0                        0
 ACK turnaround                      8.86 ns                  8.93 ns
-Whole sign-off run                  2,819 s                  2,280 s
+Whole sign-off run                  3,045 s                  2,677 s
 ==================================  =======================  =======================
 
 (1) The project's timer session at SS (scripts/worst_by_clock.tcl), which

@@ -94,42 +94,42 @@ must know is in `doc/integration_1g6.rst`.
 
 ## Targets and results of the 1.4 GHz grade
 
-Figures are those of release 1.4, from the clean-checkout run of the ECO 2
-configuration, signoff-eco2-1, and its own checks (own-checks-eco2-1,
-record eco2-1 in `runs/`), and from the sizing run sizing-1. Release 1.3's
-figures (signoff-spares-1, record spares-1) differ only where a row says so.
-Setup is at SS with 5% OCV and uncertainty, hold at each corner, both in the
-func and shift modes, with extracted parasitics.
+Figures are those of release 1.5, from the run of the ECO 3 configuration,
+signoff-eco3-1, and its own checks (own-checks-eco3-1, record eco3-1 in
+`runs/`), and from the sizing run sizing-1. Release 1.4's figures
+(signoff-eco2-1, record eco2-1) differ only where a row says so. Setup is at
+SS with 5% OCV and uncertainty, hold at each corner, both in the func and
+shift modes, with extracted parasitics.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.6 ps at SS (func; 1.3: +59.3) | signoff-eco2-1, slack |
-| Hold, SS / TT / FF, both modes | not negative | +13.7 / +13.3 / +8.0 ps (FF in shift; as 1.3 within 0.001 ps) | signoff-eco2-1, slack |
-| Host link budgets | 400 ps in and out | met | signoff-eco2-1, slack and sdc |
-| Die-port budgets | 750 ps in and out | met | signoff-eco2-1, slack and sdc |
-| AXI4-Lite budgets | 785 ps in and out | met | signoff-eco2-1, slack and sdc |
-| Hold buffers and delay cells | at most 6% of cell area | 1.86% with the spares in the cell area, 1.89% without (4,968 cells, 341 um2; none added since 1.1) | own-checks-eco2-1, hold account |
-| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-eco2-1, clock trees |
-| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS); clk_ctl 19.0 ps (1.3: 18.2) | own-checks-eco2-1, clock trees |
-| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-eco2-1, clock trees |
-| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-eco2-1, clock trees |
-| SLVT share | at most 28% of cells | 3.41% (the spares are RVT) | own-checks-eco2-1, SLVT share |
-| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS, as 1.3 (estimate: typical SRAM view, 4 mW an SRAM) | signoff-eco2-1, ir |
-| ACK turnaround | at most 16 ns | 8.86 ns | signoff-eco2-1, bench |
-| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-eco2-1, bench |
-| Words per port cycle when ready | 100% | 100% | signoff-eco2-1, bench |
-| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); release 1.4's RTL 86,398 | sizing-1, signoff-eco2-1 |
-| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-eco2-1, goals |
+| Core clock | 1.4 GHz (714 ps) | met, setup slack +59.5 ps at SS (func; 1.4: +59.6) | signoff-eco3-1, slack |
+| Hold, SS / TT / FF, both modes | not negative | +13.7 / +13.3 / +8.0 ps (FF in shift; as 1.4) | signoff-eco3-1, slack |
+| Host link budgets | 400 ps in and out | met | signoff-eco3-1, slack and sdc |
+| Die-port budgets | 750 ps in and out | met | signoff-eco3-1, slack and sdc |
+| AXI4-Lite budgets | 785 ps in and out | met | signoff-eco3-1, slack and sdc |
+| Hold buffers and delay cells | at most 6% of cell area | 1.86% with the spares in the cell area, 1.89% without (4,968 cells, 341 um2; none added since 1.1) | own-checks-eco3-1, hold account |
+| Insertion delay | at most 380 ps | 348.6 ps (clk_htx, SS) | own-checks-eco3-1, clock trees |
+| Skew within each tree | at most 60 ps | 44.0 ps (clk_core, SS); clk_ctl 19.0 ps | own-checks-eco3-1, clock trees |
+| Skew clk_core to clk_ctl | at most 60 ps | 44.0 ps (SS) | own-checks-eco3-1, clock trees |
+| SRAM clock advance | at most 20 ps | 18.0 ps (SS) | own-checks-eco3-1, clock trees |
+| SLVT share | at most 28% of cells | 3.41% (the spares are RVT) | own-checks-eco3-1, SLVT share |
+| Static IR drop | at most 3% per rail | 1.04% VDD, 1.09% VSS, as 1.4 (estimate: typical SRAM view, 4 mW an SRAM) | signoff-eco3-1, ir |
+| ACK turnaround | at most 16 ns | 8.86 ns | signoff-eco3-1, bench |
+| Link words with 7+ ports busy, RX and TX | 100% | 100%, 100% | signoff-eco3-1, bench |
+| Words per port cycle when ready | 100% | 100% | signoff-eco3-1, bench |
+| Size | about 85,000 cells | 86,343 synthesized (QUEUE_ENTRIES = 4); release 1.5's RTL 86,494 | sizing-1, signoff-eco3-1 |
+| Die area | 80,260 to 80,262 um2 | 80,261 um2 (559.818 x 143.370 um, frozen) | signoff-eco3-1, goals |
 | Utilization at the floorplan | 62% | 62.00% | floorplan report |
-| Utilization of the final layout | none | 64.06% (63.76% without the spares) | signoff-eco2-1, placement |
-| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-eco2-1 |
-| Coverage | 90% of lines and branches | 99.70% and 99.04% (release 1.4's RTL) | signoff-eco2-1, coverage |
-| Mutants | 85% and 70% | 90.0% (27 of 30; 1.3: 28 of 30) and 100% (20 of 20) | signoff-eco2-1, mutants |
-| Release 1.3 held by ECO 2 | base layers, placement, ports, pins, pin order, outline and clock tree unchanged but for the flop's clock pin; V7 to M9 unchanged | 0 changes in each | signoff-eco2-1, frozen |
-| ECO 2 bounds, set before the run | 0 cells added, removed, moved or resized, at most 16 nets rerouted | 0, 0, 0, 0 and 16 | signoff-eco2-1, goals |
-| ECO 2 masks | V1 and M2 to M7 only | V1 and M2 to M7 (12 layers) | signoff-eco2-1 build, mask list |
-| Spare distance bound | every register within 30 um of a spare of each kind | at most 28.8 um (OR2) with ECO 2's seven spares used; reset flop 17.5 um | own-checks-eco2-1, spare report |
-| Leakage and power at the workload | none | 2.9369 mW leakage, 209.91 mW in all (1.3: 209.904) | signoff-eco2-1, power |
+| Utilization of the final layout | none | 64.06% (63.76% without the spares) | signoff-eco3-1, placement |
+| DRC, LVS, routing | clean | 0 markers outside stock rules, 0 router violations | signoff-eco3-1 |
+| Coverage | 90% of lines and branches | 99.71% and 99.04% (release 1.5's RTL) | signoff-eco3-1, coverage |
+| Mutants | 85% and 70% | 90.0% (27 of 30) and 100% (20 of 20) | signoff-eco3-1, mutants |
+| Release 1.4 held by ECO 3 | base layers, placement, ports, pins, pin order, outline and clock tree unchanged; V7 to M9 unchanged | 0 changes in each | signoff-eco3-1, frozen |
+| ECO 3 bounds, set before the run | 0 cells added, removed, moved or resized, at most 8 nets rerouted | 0, 0, 0, 0 and 8 | signoff-eco3-1, goals |
+| ECO 3 masks | V1 and M2 to M7 only | V1 and M2 to M7 (12 layers) | make eco3-mask-list on the build of signoff-eco3-1 |
+| Spare distance bound | every register within 30 um of a spare of each kind | at most 28.8 um (OR2) with the eight spares of ECO 2 and ECO 3 used; reset flop 17.5 um | own-checks-eco3-1, spare report |
+| Leakage and power at the workload | none | 2.9369 mW leakage, 209.91 mW in all, as 1.4 | signoff-eco3-1, power |
 
 Timing paths that touch the SRAMs rest on their typical-only view, and power
 and IR drop on the 4 mW per SRAM that the specification gives, so those
@@ -156,7 +156,10 @@ release bars (release 1.2), and the spare cells on release 1.2's layout with
 their plan, review rows SC1 to SC6, own check, sign-off and release bars
 (release 1.3), and the 1.6 GHz grade with its plan, review rows G1 to G4
 and GR1 to GR12, bench patch and its nine faults, layout, views and load
-test, own checks and the sign-off from a clean checkout (release 2.0).
+test, own checks and the sign-off from a clean checkout (release 2.0), and
+ECO 3 with its bench cases and mutants, review rows ER1 to ER4, the
+metal-only edit on release 1.4's layout and its sign-off (release 1.5), and
+the grade's new layout with it and its sign-off (release 2.1).
 
 Open in the 1.6 GHz grade:
 
@@ -170,24 +173,52 @@ Open in the 1.6 GHz grade:
   four start offsets in 1,000 (review row GR5), and a short rst_nand_n
   pulse can be placed 16 ps shorter than one clk_nand cycle (row GR6).
 - ECO 2's new bench cases have still run on netlists in zero delay only.
-- Mutants 15, 25 and 31 survive on the grade's sources as on release 1.4's
-  (27 of 30 against a bar of 26).
+- Mutants 8, 15 and 25 survive on the sources of releases 1.5 and 2.1 (27 of
+  30 against a bar of 26). Mutant 8, the reset value of bit 2 of the
+  transmitter's `credit_sent_gray`, is new in the draw of these sources,
+  and why no run sees it is not traced.
 - The project's timer reads paths within one clock 4 to 9 ps differently
   from the sign-off (review row GR4); the grade's figures are the
   sign-off's, and the cause is not traced.
-- The DRC deck has run on 510 of the 840 windows of the grade's layout, all
-  clean: the sign-off's own draw in signoff-g16-1 and ten further draws
-  (seeds 1 to 10, `make g16-drc-draws`, run g16-drc-1). 330 windows have
-  not had the deck, 169 of them mostly under SRAMs and 117 with less than
-  a fifth of their area under SRAMs.
+- On release 2.1's layout the DRC deck has run only on the sign-off's own
+  draw of 168 of the 840 windows, all clean (signoff-g16-3). The ten
+  further draws of release 2.0's layout (run g16-drc-1) do not carry over to
+  the new layout, and `make g16-drc-draws` has not run on it.
 - The link reset pins' windows against clk_ctl moved with the new layout
-  (rst_nand_n by up to 170 ps), and the chip's scan patterns must be
+  (rst_nand_n by up to 180 ps against the 1.4 GHz grade's), and the chip's scan patterns must be
   generated for the grade's chains.
 - The ctl-to-core paths carry the CREDIT_LIMIT compare inside the crossing.
-  The grade meets the window with 48.6 ps to spare, so the clk_core copy of
-  the limits (review row GR1) was not made.
+  The grade meets the window with 84.8 ps to spare (ctl-to-core setup
+  124.8 ps at SS against 40 ps), so the clk_core copy of the limits (review
+  row GR1) was not made.
+
+Open in both grades, from ECO 3:
+
+- Undoing only the NAK half of ECO 3 passes every bench run: a stale NAK
+  finds no flit held and is dropped (review row ER3). The gate stays.
+- The guards that make the stale-ack test non-vacuous (stale flits and a
+  NAK arrived, the PROTOCOL_ERRORS count, the NAK's ack, seq 0 first) have
+  not been seen to fail, and the test's placement of stale flits rests on
+  the clk_hrx side leaving reset at the 12th edge, exact only in zero-delay
+  simulation. The new cases have not run on a netlist.
+- The bench's check of an AXI4-Lite response with no request in flight is
+  left out for three clk_ctl edges after each fall of rst_ctl_n, since a
+  transfer taken at F1 or F2 may now be answered.
+- A host INIT reply that arrives while rst_ctl_n holds the register group in
+  reset is dropped and counted in PROTOCOL_ERRORS, because the session
+  number is not ready; the bridge sends no INIT then, and the interface does
+  not state this case.
 
 Open in the 1.4 GHz grade:
+
+- Release 1.5: the capture logic of the ack enable, the NAK event and the
+  readies changed, so the chip's scan patterns must be simulated again or
+  regenerated. The readies' clock-to-output arcs moved by up to +33.0 ps
+  (`s_axi_arready` at SS) and the ack and NAK paths lost 58 ps of setup
+  at SS to the spare OR2, all inside their budgets (run eco3-paths-1).
+- Release 1.5: the DRC deck has run on the sign-off's own draw of 168
+  windows; the windows that ECO 3's wiring passes through have not been
+  checked for coverage, and `make eco2-drc-draws` has not run on it.
 
 - Release 1.4 allows clk_ctl 8 ps early, not the 9 ps stated since release
   1.1: its layout reads 8.5 ps of ctl-to-core hold at FF (review row GR2);
@@ -286,6 +317,8 @@ Open in the 1.4 GHz grade:
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
+| 2.1 (1.6 GHz grade) | RELEASE21 | signoff-g16-3 (working build), SIGNOFF PASS | RELEASERUN21 | +8.0 ps | ECO 3 in a new layout; replaces 2.0 |
+| 1.5 | RELEASE15 | signoff-eco3-1 (working build; 1.1 to 1.4 rebuilt exactly), SIGNOFF PASS | RELEASERUN15 | +8.0 ps | ECO 3: host ack only while the link is up, AXI readies on the synchronous reset; metal only |
 | 2.0 (1.6 GHz grade) | e1853e1 (sources of da5772f) | signoff-g16-1, SIGNOFF PASS | release-6, SIGNOFF PASS | +7.8 ps | release 1.4's function at 1.6 GHz, new layout, link-lost flop scanned |
 | 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, SIGNOFF PASS | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
 | 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
@@ -293,18 +326,29 @@ Open in the 1.4 GHz grade:
 | 1.1 | 826b9fc (sources of 9dcdb5a) | signoff-6, SIGNOFF PASS | release-2, SIGNOFF PASS | +8.1 ps | extraction as the sign-off's; views rebuilt |
 | 1.0 | 7ee19c1 | signoff-5, SIGNOFF PASS | release-1, SIGNOFF PASS | +2.4 ps | first release |
 
-A chip built for the 1.6 GHz clock takes release 2.0, which has release
-1.4's function, outline, pins, pin order, LEF and black box, and its own
-Liberty views, SDC, arrival tables, netlist, DEF, SPEF and GDS
-(`views/nbr_1g6` and `build/g16/views`, `make g16-views-copy`). Its link
-reset windows and scan chains are its own, and the link-lost register is
-scanned (`doc/integration_1g6.rst`). To rebuild it, check out e1853e1,
-point `build` at an empty folder and run `make signoff`: 58 minutes here
-(run signoff-g16-1), of which the one whole sign-off took 38 minutes.
+A chip built for the 1.6 GHz clock takes release 2.1, which has release
+1.5's function, the outline, pins, pin order, LEF and black box of every
+release, and its own Liberty views, SDC, arrival tables, netlist, DEF, SPEF
+and GDS (`views/nbr_1g6` and `build/g16/views`, `make g16-views-copy`). Its
+link reset windows and scan chains are its own, and the link-lost register
+is scanned (`doc/integration_1g6.rst`). Release 2.0 has the two faults that
+ECO 3 mends. To rebuild release 2.1, check out its commit, point `build` at
+an empty folder and run `make signoff`; the whole sign-off took 45 minutes
+here (run signoff-g16-3).
 
-For the 1.4 GHz clock the chip should take release 1.4. Against 1.3 it adds the link-lost bit
-in LINK_STATUS (bit 1; releases 1.3 and earlier read 0 there), made from
-seven spare cells in V1 and M2 to M7 alone: the masks of those 12 layers
+For the 1.4 GHz clock the chip should take release 1.5. Against 1.4 it
+takes the host's ack and NAK only from flits received while the link is up
+and closes the AXI4-Lite readies on the synchronous clk_ctl reset, made from
+one spare OR2 and four moved pins in V1 and M2 to M7 alone: the masks of
+those 12 layers change and no other (`make eco3-mask-list`). The chip
+reloads the netlist, DEF, SPEF and GDS, the Liberty views (the readies'
+clock-to-output arcs move by up to +33.0 ps), the func SDC, whose clk_ctl
+reference register moved, and the spare view, from `views/eco3` and
+`build/eco3/views`; the LEF, pin order, black box, shift SDC and arrival
+tables are release 1.4's, and the scan patterns must be simulated again
+(`doc/integration.rst`). Release 1.4 against 1.3 adds the link-lost bit in
+LINK_STATUS (bit 1; releases 1.3 and earlier read 0 there), made from
+seven spare cells in V1 and M2 to M7 alone. The masks of ECO 2's 12 layers
 change and no other (`make mask-list`). The chip reloads the netlist, DEF,
 SPEF and GDS, the Liberty views (clk_ctl's minimum period at SS rises from
 1,098.0 to 1,130.3 ps; arcs move by at most 2.8 ps), the func SDC and func
@@ -334,12 +378,13 @@ The views that the chip receives:
 
 | View | Where | Built by |
 |---|---|---|
-| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 2.0: `views/nbr_1g6/`; release 1.4: `views/eco2/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make g16-views-copy`; `make eco2-views-copy`; `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
-| GDS, final netlist, SPEF (one for all corners) | `build/g16/views/` (2.0), `build/eco2/views/` (1.4), `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make g16-views`, `make eco2-views`, `make spares-views`, `make eco1-views`, `make views` |
+| LEF abstract, Liberty at SS, TT and FF, stand-alone SDC of the func and shift modes, black-box Verilog, pin order, clock arrivals | release 2.1: `views/nbr_1g6/`; release 1.5: `views/eco3/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.4: `views/eco2/` (Liberty, func SDC, func arrivals, spare view) with the LEF from `views/spares/` and the rest from `views/eco1/`; release 1.3: `views/spares/` (LEF, Liberty, func arrivals, spare view) with the rest from `views/eco1/`; `views/eco1/` (release 1.2) and `views/` (release 1.1); committed, and the sign-off's rebuilt checks hold them equal to a fresh build | `make g16-views-copy`; `make eco3-views-copy`; `make eco2-views-copy`; `make spares-views`, `make spare-view-copy`; `make eco1-views-copy`; `make views`, then `make views-copy` |
+| GDS, final netlist, SPEF (one for all corners) | `build/g16/views/` (2.1), `build/eco3/views/` (1.5), `build/eco2/views/` (1.4), `build/spares/views/` (1.3), `build/eco1/views/` (1.2), `build/nbr/views/` (1.1) | `make g16-views`, `make eco3-views`, `make eco2-views`, `make spares-views`, `make eco1-views`, `make views` |
 
-To rebuild releases 1.0 to 1.4, check out the release commit, point
+To rebuild releases 1.0 to 1.5, check out the release commit, point
 `build` at an empty folder and run `make signoff` (from 37076af on, `make
-signoff-1.4`). From a clean checkout of 5c40ee0 it took
+signoff-1.4`, and for release 1.5 `make signoff-1.5`, whose whole sign-off
+took 51 minutes here, run signoff-eco3-1). From a clean checkout of 5c40ee0 it took
 2 h 51 min (10,261 s) here (run signoff-eco2-1: 15 cores, 47 GB, eight
 threads), with the CI rehearsal and three DRC draws running beside it for
 most of that time; the one whole sign-off took 84 minutes (5,057 s) of it.
@@ -383,6 +428,11 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 | `make g16-views-copy`, `make g16-views-load` | the grade's views and their text copies in `views/nbr_1g6`, and their load test |
 | `make g16-bench`, `make g16-bench-faults`, `make g16-bench-eco-cases` | the grade's bench in both simulators, its nine faults, and ECO 1's and ECO 2's own cases at the grade's periods |
 | `make g16-drc-draws`, `make g16-drc-windows` | further draws of the sign-off's DRC on the grade's layout, and the windows that they cover |
+| `make signoff-1.5` | the 1.4 GHz grade from a clean build: the whole flow, ECO 1, the spare cells, ECO 2 and ECO 3, the checks that releases 1.1 to 1.4 rebuilt byte for byte, release 1.5's views and their comparison with 1.4's, `signoff run signoff/nbr_eco3.toml`, the own checks on the ECO 3 layout with the spare check, the mask list and ECO 3's bench cases on both RTLs |
+| `make eco3` | ECO 3: the patched copy of the sources and its synthesis, the metal-only edit on release 1.4's database, fill, GDS and picture, in `build/eco3` |
+| `make eco3-views`, `make eco3-views-same`, `make eco3-views-copy`, `make eco3-spare-view`, `make eco3-views-load` | release 1.5's views, their comparison with 1.4's, their text copies in `views/eco3`, the spare view without the used spares, and the load test |
+| `make eco3-own-checks`, `make eco3-equiv`, `make eco3-paths`, `make eco3-mask-list`, `make eco2-rebuild` | the own checks and spare check on the ECO 3 layout, its equivalence to the patched RTL, the touched paths on releases 1.4 and 1.5, the mask list against release 1.4, and release 1.4's final DEF and netlist against the released ones |
+| `make eco3-bench`, `make eco3-bench-release`, `make eco3-bench-grade`, `make eco3-mutants` | the patched bench, ECO 3's cases on release 1.4's RTL (must fail) and on the patch, the same at the 1.6 GHz grade's clocks, and the two mutants of the mend |
 | `make signoff-1.4` | the 1.4 GHz grade from a clean build: the whole flow, ECO 1, the spare cells and ECO 2, the checks that releases 1.1, 1.2 and 1.3 rebuilt byte for byte, release 1.4's views and their comparison with 1.3's, `signoff run signoff/nbr_eco2.toml`, the own checks on the ECO 2 layout, the spare check with the used spares and the mask list |
 | `make eco2` | ECO 2: the patched copy of the sources and its synthesis, the metal-only edit on release 1.3's database, fill, GDS and picture, in `build/eco2` |
 | `make eco2-views`, `make eco2-views-same`, `make eco2-views-copy`, `make eco2-spare-view` | release 1.4's views, their comparison with 1.3's, their text copies in `views/eco2`, and the spare view without the used spares |
@@ -408,7 +458,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 Every stage stores a database in `build/nbr` and is redone only when the
 content of its inputs changes. The flow repeats exactly at its pinned thread
 counts, so a clean build rebuilds the committed views. The test command for
-CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off. On a clean clone of 07840ec with an empty HOME it passed all 23 steps in 79 minutes, with another sign-off running beside it (run ci-g16-1); before the grade's steps it took 60 minutes (run ci-eco2-2). The tools are named, and their own options kept, in
+CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off, and ECO 3's bench cases, mutants, layout edit, equivalence, spare check and mask list, in 28 steps. CIRUN The tools are named, and their own options kept, in
 `tools/` only.
 
 ## Documents
@@ -426,8 +476,11 @@ CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function
   them.
 - `doc/eco2.rst`: ECO 2, the link-lost bit made from spare cells in metal
   alone on release 1.3's layout, which makes up release 1.4.
+- `doc/eco3.rst`: ECO 3, the host's ack taken only while the link is up and
+  the AXI4-Lite readies on the synchronous reset, in metal on release 1.4's
+  layout (release 1.5) and in the 1.6 GHz grade's new layout (release 2.1).
 - `doc/grade_1g6.rst`, `doc/grade_1g6_bench.rst`, `doc/integration_1g6.rst`:
-  the 1.6 GHz grade (release 2.0), its bench derivations and its
+  the 1.6 GHz grade (release 2.1), its bench derivations and its
   integration notes.
 - `runs/README.rst`: the table of runs and the record of each run that
   decided something.
