@@ -286,11 +286,9 @@ release 1.5's 64.06%, which includes 227 um2 of spare cells.
 Sign-off and release
 --------------------
 
-``make signoff`` from a clean clone of da5772f with an empty build gave
-SIGNOFF PASS with 29 checks, and every own check passed, in 58 minutes
-(runs signoff-g16-1 and own-checks-g16-1). The flow rebuilt the same final
-DEF as the working build. The release bars then passed on the same build
-with the run's records committed (run release-6: SIGNOFF PASS, 30 checks,
-record 21 of 21), so e1853e1 is release 2.0. CI runs the grade's function
-checks, bench faults, flow through detailed routing, equivalence, floorplan
-rules and early sign-off (run ci-g16-1).
+``make signoff`` on a working build of the sources of a32c0b8 gave SIGNOFF
+PASS with 29 checks (run signoff-g16-3), and every own check passed on the
+same build once the grade's reset windows were stated for the new layout
+(own-checks-g16-2). STATUS21 CI runs the grade's function checks, bench
+faults, ECO 3's cases at the grade's clocks, flow through detailed routing,
+equivalence, floorplan rules and early sign-off.

@@ -9,16 +9,20 @@ the die is sized to the package, and the flow sets it rather than deriving it.
 
 What the block does at its pins is in the Mistigris-NBR interface. How it is
 built, including the pins by edge and the port budgets, is in the
-Mistigris-NBR plan. These notes describe release 1.4, which is release 1.3's
-layout with ECO 2, a link-lost bit in LINK_STATUS made from spare cells in
-metal and vias alone (Mistigris-NBR ECO 2). Release 1.3 is release 1.2's
+Mistigris-NBR plan. These notes describe release 1.5, which is release 1.4's
+layout with ECO 3, the host's ack and NAK taken only while the link is up and
+the AXI4-Lite readies on the synchronous clk_ctl reset, made from one spare
+cell and four moved pins in metal and vias alone (Mistigris-NBR ECO 3).
+Release 1.4 is release 1.3's layout with ECO 2, a link-lost bit in
+LINK_STATUS made from spare cells in metal and vias alone (Mistigris-NBR
+ECO 2). Release 1.3 is release 1.2's
 layout with spare cells for later metal-only changes (Mistigris-NBR spare
 cells), and release 1.2 is release 1.1's layout with ECO 1 (Mistigris-NBR
 ECO 1). The figures below are from the clean-checkout sign-off runs
 signoff-6 (release 1.1), signoff-eco1-1 (release 1.2), signoff-spares-1
-(release 1.3) and signoff-eco2-1 (release 1.4) and their own checks
-(records closure-2, eco1-1, spares-1 and eco2-1), which agree but where a
-row names one of them.
+(release 1.3), signoff-eco2-1 (release 1.4) and signoff-eco3-1 (release
+1.5) and their own checks (records closure-2, eco1-1, spares-1, eco2-1 and
+eco3-1), which agree but where a row names one of them.
 
 Pins and sides
 --------------
@@ -620,7 +624,28 @@ each kind within 30 um (OR2 at most 28.8 um).
 Status
 ------
 
-These notes describe release 1.4 (sources of 5c40ee0, records in 8d2ada2).
+These notes describe release 1.5 (sources of b23e015). make signoff-1.5 on
+a working build of those sources rebuilt the databases of releases 1.1 to
+1.4 byte for byte, passed the whole sign-off of the ECO 3 layout (run
+signoff-eco3-1) with SIGNOFF PASS and nothing pending, and the project's own
+checks, the spare check with the used spares, the mask list and ECO 3's
+bench cases on both RTLs (record eco3-1). STATUS15
+
+What release 1.5 changes for the chip:
+
+* Host flits received while the link is down no longer set the host's ack
+  or NAK, and the AXI4-Lite readies fall at the clk_ctl edge at which the
+  register logic enters reset (Host ack after a link reset and the AXI
+  readies, above). Nothing else changes at the pins.
+* Reload the netlist, the DEF, the SPEF and the GDS of V1 and M2 to M7, the
+  Liberty views and the func SDC from ``views/eco3`` and
+  ``build/eco3/views``, and take the spare view
+  ``views/eco3/spare_cells.csv``. Simulate or regenerate the scan patterns.
+* The LEF is release 1.3's. The shift SDC, the pin order, the black box, the
+  arrival tables and the scan chains are release 1.4's, and so are the clock
+  insertion, the hold-cell count and the IR figures above.
+
+Release 1.4 (sources of 5c40ee0, records in 8d2ada2).
 A clean checkout of 5c40ee0 rebuilt the databases of releases 1.1, 1.2 and
 1.3 byte for byte, passed the whole sign-off of the ECO 2 layout (run
 signoff-eco2-1) with SIGNOFF PASS and nothing pending, and the project's
@@ -679,4 +704,4 @@ Release 1.1 (commit 826b9fc, sources of 9dcdb5a, runs signoff-6 and
 release-2) has the same pins, LEF and black box; a chip that keeps it keeps
 its counter rule. Release 1.0 (commit 7ee19c1, record closure-1) kept only
 2.4 ps of hold at FF and allowed clk_ctl to lead clk_core by 15 ps; a chip
-that took it should move to 1.4.
+that took it should move to 1.5.

@@ -92,14 +92,17 @@ the records (``.rst``) say what each decisive run showed.
    ci-g16-1, "CI rehearsal with the 1.6 GHz grade on a clean clone with an empty HOME: 23 passed, 0 failed, 79 min", 07840ec, , , , , , , ci-g16-1.txt
    release-6, "release bars of release 2.0 on the build of signoff-g16-1, SIGNOFF PASS, 30 checks, record 21 of 21", "e1853e1 (sources of da5772f)", +25.4, 0, "+7.8 (FF)", , 0 (deck), , release-6.txt
    signoff-1.4-2, "make signoff-1.4 on a clean clone: 1.1 to 1.3 exact, release 1.4 SIGNOFF PASS, 31 checks, own checks pass", 90de4c7, +59.6, 0, +8.0 (FF), , 0 (deck), "18,281", signoff-1.4-2.txt
+   eco3-1, "ECO 3: the change, what failed on the way, and the figures of releases 1.5 and 2.1", "95cd1e3 to a793c2f", , , , , , , eco3-1.rst
    eco3-equiv-1, "ECO 3's netlist equal to the patched RTL in 24 s; bad netlist and bad names fail", "00bff26 (working build)", , , , , , , ../tools/logs/eco3-equiv-1.txt
    eco3-tests-1, "ECO 3's bench cases: release 1.4's RTL fails (16 and 13 errors), the patch passes, both simulators, both grades; 2 mutants caught", "95cd1e3 with 8dcab72's files", , , , , , , eco3-tests-1.txt
    eco3-paths-1, "ECO 3's touched paths on releases 1.4 and 1.5, own timer", "00bff26 (working build)", +50.4, 0, "+8.1 (FF)", , , , eco3-paths-1.txt
    views-load-eco3-1, "release 1.5's views loaded in a test die, 72 of 72", "00bff26 (working build)", , , , , , , views-load-eco3-1.txt
    signoff-g16-2, "the grade's first layout with ECO 3: SIGNOFF FAIL on crossings (a chain ends on a synchronizer's first stage)", "2f79fe4 (working build)", +53.3, 0, "+8.0 (FF)", , 0 (deck), "18,037", signoff-g16-2.txt
-   signoff-g16-3, "the grade's layout with ECO 3 and the stitching fix, SIGNOFF PASS, 29 checks, --record", "abcee5f (working build)", +69.7, 0, "+8.0 (FF)", "58 edges, all with free tracks", 0 (deck), "17,986 (sign-off's measure)", signoff-g16-3.txt
+   signoff-g16-3, "the grade's layout with ECO 3 and the stitching fix, SIGNOFF PASS, 29 checks, --record", "a32c0b8 (working build)", +69.7, 0, "+8.0 (FF)", "58 edges, all with free tracks", 0 (deck), "17,986 (sign-off's measure)", signoff-g16-3.txt
    own-checks-g16-2, "release 2.1's own checks, all pass (reset windows restated)", "b23e015 (working build of signoff-g16-3)", , , , , , , own-checks-g16-2.txt
-   views-load-g16-2, "release 2.1's views loaded in a test die, 72 of 72", "abcee5f (working build)", , , , , , , views-load-g16-2.txt
+   views-load-g16-2, "release 2.1's views loaded in a test die, 72 of 72", "b23e015 (working build)", , , , , , , views-load-g16-2.txt
+   g16-bench-faults-2, "the grade's nine faults on the copy with ECO 3, 18 of 18 caught", "a793c2f (working build)", , , , , , , g16-bench-faults-2.txt
+   signoff-eco3-1, "make signoff-1.5: 1.1 to 1.4 exact, release 1.5 SIGNOFF PASS, 30 checks, --record", "b23e015 (working build)", +59.5, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", signoff-eco3-1.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

@@ -57,7 +57,7 @@ The layout of the run signoff-g16-3 (`make g16-layout-image`): the
 floorplan is the 1.4 GHz grade's, every cell placed and routed anew.
 
 Figures are from the run signoff-g16-3 and its own checks (own-checks-g16-2),
-on the working build of the sources of abcee5f. Setup is at SS with 5% OCV
+on the working build of the sources of a32c0b8. Setup is at SS with 5% OCV
 and uncertainty, hold at each corner, in both modes, with extracted
 parasitics.
 
