@@ -289,6 +289,8 @@ Sign-off and release
 ``make signoff`` on a working build of the sources of a32c0b8 gave SIGNOFF
 PASS with 29 checks (run signoff-g16-3), and every own check passed on the
 same build once the grade's reset windows were stated for the new layout
-(own-checks-g16-2). STATUS21 CI runs the grade's function checks, bench
+(own-checks-g16-2). The release bars then passed on the same build with the
+run's records committed (run release-7: SIGNOFF PASS, 30 checks, record
+21 of 21), so b316e78 is release 2.1. CI runs the grade's function checks, bench
 faults, ECO 3's cases at the grade's clocks, flow through detailed routing,
 equivalence, floorplan rules and early sign-off.

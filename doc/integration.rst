@@ -629,7 +629,9 @@ a working build of those sources rebuilt the databases of releases 1.1 to
 1.4 byte for byte, passed the whole sign-off of the ECO 3 layout (run
 signoff-eco3-1) with SIGNOFF PASS and nothing pending, and the project's own
 checks, the spare check with the used spares, the mask list and ECO 3's
-bench cases on both RTLs (record eco3-1). STATUS15
+bench cases on both RTLs (record eco3-1). The release bars have not run on release 1.5 yet, so it
+is signed off but not released; release 1.4 stays the released 1.4 GHz
+release until they pass.
 
 What release 1.5 changes for the chip:
 

@@ -21,10 +21,13 @@ The block comes in two grades. The 1.6 GHz grade, release 2.1, is the
 current one: release 1.5's function closed with clk_core at 625 ps and
 clk_ctl at 1,250 ps on the same outline, pins and pin order, a new layout
 from the RTL with every mask new (`doc/grade_1g6.rst`). `make signoff`
-signs it off (run signoff-g16-3, SIGNOFF PASS). The 1.4 GHz grade,
+signs it off (run signoff-g16-3, SIGNOFF PASS), and the release bars
+passed on the same build (run release-7), so b316e78 is release 2.1. The
+1.4 GHz grade,
 releases 1.0 to 1.5, stays buildable and signed off as released:
 `make signoff-1.5` rebuilds releases 1.1 to 1.4 byte for byte and signs off
-release 1.5 (run signoff-eco3-1).
+release 1.5 (run signoff-eco3-1); the release bars have not yet run on
+release 1.5.
 
 Release 1.5 is release 1.4's routed layout with ECO 3, which mends two
 faults of the RTL in both grades: the host's ack and NAK are taken only from
@@ -317,8 +320,8 @@ Open in the 1.4 GHz grade:
 
 | Release | Commit | Sign-off from a clean checkout | Release run | Hold at FF | Notes |
 |---|---|---|---|---|---|
-| 2.1 (1.6 GHz grade) | RELEASE21 | signoff-g16-3 (working build), SIGNOFF PASS | RELEASERUN21 | +8.0 ps | ECO 3 in a new layout; replaces 2.0 |
-| 1.5 | RELEASE15 | signoff-eco3-1 (working build; 1.1 to 1.4 rebuilt exactly), SIGNOFF PASS | RELEASERUN15 | +8.0 ps | ECO 3: host ack only while the link is up, AXI readies on the synchronous reset; metal only |
+| 2.1 (1.6 GHz grade) | b316e78 (sources of a32c0b8) | signoff-g16-3 (working build), SIGNOFF PASS | release-7, SIGNOFF PASS, record 21 of 21 | +8.0 ps | ECO 3 in a new layout; replaces 2.0 |
+| 1.5 | sources of b23e015, records in b316e78 | signoff-eco3-1 (working build; 1.1 to 1.4 rebuilt exactly), SIGNOFF PASS | not run: the release bars of release 1.5 have not run yet | +8.0 ps | ECO 3: host ack only while the link is up, AXI readies on the synchronous reset; metal only |
 | 2.0 (1.6 GHz grade) | e1853e1 (sources of da5772f) | signoff-g16-1, SIGNOFF PASS | release-6, SIGNOFF PASS | +7.8 ps | release 1.4's function at 1.6 GHz, new layout, link-lost flop scanned |
 | 1.4 | 8d2ada2 (sources of 5c40ee0) | signoff-eco2-1 (1.1, 1.2 and 1.3 rebuilt exactly), SIGNOFF PASS | release-5, SIGNOFF PASS | +8.0 ps | ECO 2: LINK_STATUS link-lost bit, metal only |
 | 1.3 | 50d8294 (sources of 1f0e129) | signoff-spares-1 (1.1 and 1.2 rebuilt exactly), SIGNOFF PASS | release-4, SIGNOFF PASS | +8.0 ps | spare cells for metal-only changes |
@@ -336,7 +339,9 @@ ECO 3 mends. To rebuild release 2.1, check out its commit, point `build` at
 an empty folder and run `make signoff`; the whole sign-off took 45 minutes
 here (run signoff-g16-3).
 
-For the 1.4 GHz clock the chip should take release 1.5. Against 1.4 it
+For the 1.4 GHz clock the chip should take release 1.5 once its release
+bars pass; its sign-off passed (run signoff-eco3-1), and release 1.4 has the
+two faults that ECO 3 mends. Against 1.4 it
 takes the host's ack and NAK only from flits received while the link is up
 and closes the AXI4-Lite readies on the synchronous clk_ctl reset, made from
 one spare OR2 and four moved pins in V1 and M2 to M7 alone: the masks of
@@ -458,7 +463,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 Every stage stores a database in `build/nbr` and is redone only when the
 content of its inputs changes. The flow repeats exactly at its pinned thread
 counts, so a clean build rebuilds the committed views. The test command for
-CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off, and ECO 3's bench cases, mutants, layout edit, equivalence, spare check and mask list, in 28 steps. CIRUN The tools are named, and their own options kept, in
+CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off, and ECO 3's bench cases, mutants, layout edit, equivalence, spare check and mask list, in 28 steps. A rehearsal with ECO 3's steps on a clean clone of bbc0283 with an empty HOME had passed its first 16 steps, every one through ECO 2's, when this was written (run ci-eco3-1, beside the release run); its later steps ran only one by one on the working build. Before ECO 3 it passed all 23 steps in 79 minutes (run ci-g16-1). The tools are named, and their own options kept, in
 `tools/` only.
 
 ## Documents
