@@ -105,7 +105,7 @@ the records (``.rst``) say what each decisive run showed.
    signoff-eco3-1, "make signoff-1.5: 1.1 to 1.4 exact, release 1.5 SIGNOFF PASS, 30 checks, --record", "b23e015 (working build)", +59.5, 0, "+8.0 (FF, shift)", , 0 (deck), "18,281", signoff-eco3-1.txt
    own-checks-eco3-1, "release 1.5's own checks, spare check, mask list and ECO 3's cases on both RTLs, all pass", "b23e015 (working build of signoff-eco3-1)", , , , , , , own-checks-eco3-1.txt
    release-7, "release bars of release 2.1 on the build of signoff-g16-3, SIGNOFF PASS, 30 checks, record 21 of 21", "b316e78 (sources of a32c0b8)", +69.7, 0, "+8.0 (FF)", , 0 (deck), , release-7.txt
-   ci-eco3-1, "CI rehearsal with ECO 3's steps on a clean clone with an empty HOME: the first 16 steps passed before the stop; not ended", bbc0283, , , , , , , ci-eco3-1.txt
+   ci-eco3-1, "CI rehearsal with ECO 3's steps on a clean clone with an empty HOME: the first 21 steps passed before the stop; not ended", bbc0283, , , , , , , ci-eco3-1.txt
 
 WNS and hold in the routed rows are from extracted parasitics, at SS for
 setup and at the worst corner for hold. The function checks of the sign-off

@@ -463,7 +463,7 @@ Verilator, Yosys, OpenROAD, KLayout and rumur.
 Every stage stores a database in `build/nbr` and is redone only when the
 content of its inputs changes. The flow repeats exactly at its pinned thread
 counts, so a clean build rebuilds the committed views. The test command for
-CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off, and ECO 3's bench cases, mutants, layout edit, equivalence, spare check and mask list, in 28 steps. A rehearsal with ECO 3's steps on a clean clone of bbc0283 with an empty HOME had passed its first 16 steps, every one through ECO 2's, when this was written (run ci-eco3-1, beside the release run); its later steps ran only one by one on the working build. Before ECO 3 it passed all 23 steps in 79 minutes (run ci-g16-1). The tools are named, and their own options kept, in
+CI is `bash .ci/run`. It covers both grades, the 1.6 GHz grade with its function checks, bench faults, flow through detailed routing, routed-design checks, equivalence, floorplan rules and early sign-off, and ECO 3's bench cases, mutants, layout edit, equivalence, spare check and mask list, in 28 steps. A rehearsal with ECO 3's steps on a clean clone of bbc0283 with an empty HOME had passed its first 21 steps, ECO 3's among them, when this was written (run ci-eco3-1, beside the release run); its later steps ran only one by one on the working build. Before ECO 3 it passed all 23 steps in 79 minutes (run ci-g16-1). The tools are named, and their own options kept, in
 `tools/` only.
 
 ## Documents
